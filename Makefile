@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.done flow/floorplan.mk flow/setup.tcl flow/ou
 PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl \
                    flow/spares.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = $(STAMPS)/place.done
-CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock.tcl $(SDC_FILES)
+CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_macros.tcl flow/clock.tcl $(SDC_FILES)
 ROUTE_INPUTS     = $(STAMPS)/cts.done flow/route.mk flow/antennas.tcl flow/decap.tcl \
                    flow/route_antennas.tcl
 FINAL_INPUTS     = $(STAMPS)/route.done

@@ -10,6 +10,7 @@ export CTS_BUF_DISTANCE       = 100
 # Repair waits for clock.tcl, which sources the SDC again once the tree has
 # latencies, so that port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/clock_macros.tcl
 export POST_CTS_TCL           = flow/clock.tcl
 export PUSCH_SDC              = constraints/impl.sdc
 export SETUP_SLACK_MARGIN     = 0.0

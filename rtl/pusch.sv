@@ -422,17 +422,21 @@ module pusch #(
   // lane took 3 ns of buffer tree ahead of the multipliers. A copy follows
   // phase_comb one cycle late, which is safe because each unit drives the
   // lanes only from two cycles after its phase starts, and est_done comes
-  // after the estimator's last lane result. keep stops synthesis merging them.
+  // after the estimator's last lane result.
   localparam int SELECT_COPIES = 8;
 
-  (* keep *) logic [SELECT_COPIES-1:0] lane_select [LANES];
+  logic [SELECT_COPIES-1:0] lane_select [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : lane_selects
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        lane_select[l] <= '0;
-      end else begin
-        lane_select[l] <= {SELECT_COPIES{phase_comb}};
+    // Each copy loads only when it differs from phase_comb. The compare
+    // with its own output keeps synthesis from merging the copies.
+    for (genvar c = 0; c < SELECT_COPIES; c++) begin : copies
+      always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          lane_select[l][c] <= 1'b0;
+        end else if (lane_select[l][c] != phase_comb) begin
+          lane_select[l][c] <= phase_comb;
+        end
       end
     end
 
@@ -448,6 +452,26 @@ module pusch #(
 
     for (genvar b = 0; b < 40; b++) begin : c_bits
       assign lane_c[40*l + b] = lane_select[l][(b + 3) % SELECT_COPIES] ? comb_lane_c[40*l + b] : est_lane_c[40*l + b];
+    end
+  end
+
+  // Lane results and sample reads go to the unit that owns the phase. The
+  // owner flags follow phase_comb one cycle late, like the selects, and
+  // sit beside their unit instead of behind the sequencer's flop.
+  logic est_owner;
+  logic comb_owner;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      est_owner  <= 1'b1;
+      comb_owner <= 1'b0;
+    end else begin
+      if (est_owner == phase_comb) begin
+        est_owner <= ~phase_comb;
+      end
+      if (comb_owner != phase_comb) begin
+        comb_owner <= phase_comb;
+      end
     end
   end
 
@@ -505,13 +529,13 @@ module pusch #(
       .set_dmrs_shift   (set_dmrs_shift),
       .est_smp_rd_en    (est_smp_rd_en),
       .est_smp_rd_beat  (est_smp_rd_beat),
-      .smp_rd_valid     (smp_rd_valid & ~phase_comb),
+      .smp_rd_valid     (smp_rd_valid & est_owner),
       .smp_rd_data      (smp_rd_data),
       .est_lane_valid   (est_lane_valid),
       .est_lane_tag     (est_lane_tag),
       .est_lane_y       (est_lane_y),
       .est_lane_c       (est_lane_c),
-      .lane_out_valid   (lane_out_valid & {LANES{~phase_comb}}),
+      .lane_out_valid   (lane_out_valid & {LANES{est_owner}}),
       .lane_out_tag     (lane_out_tag),
       .lane_p           (lane_p),
       .ref_rd_en        (ref_rd_en),
@@ -559,13 +583,13 @@ module pusch #(
       .set_llr_shift    (set_llr_shift),
       .comb_smp_rd_en   (comb_smp_rd_en),
       .comb_smp_rd_beat (comb_smp_rd_beat),
-      .smp_rd_valid     (smp_rd_valid & phase_comb),
+      .smp_rd_valid     (smp_rd_valid & comb_owner),
       .smp_rd_data      (smp_rd_data),
       .comb_lane_valid  (comb_lane_valid),
       .comb_lane_tag    (comb_lane_tag),
       .comb_lane_y      (comb_lane_y),
       .comb_lane_c      (comb_lane_c),
-      .lane_out_valid   (lane_out_valid & {LANES{phase_comb}}),
+      .lane_out_valid   (lane_out_valid & {LANES{comb_owner}}),
       .lane_out_tag     (lane_out_tag),
       .lane_p           (lane_p),
       .est_delta        (est_delta),
