@@ -39,9 +39,30 @@ load, the gating of the lane results into the estimator:
 
     -1.135  sequencer.phase_comb/Q -> estimator.g_part[1].carry[0]/D
 
-The next fix is to gate the lane results with registered copies too, and to
-keep the copies apart through synthesis. Until then placed timing misses the
-trial target of -0.41 ns (5% of the period).
+P6 gates the lane results with owner flags (``est_owner`` and
+``comb_owner`` in ``rtl/pusch.sv``) that follow ``phase_comb`` one cycle
+late, as the selects do, and each select copy now loads only when it differs
+from ``phase_comb``. The compare with its own output makes every copy a
+different cell to synthesis, and the netlist of P6 holds all sixteen copies
+and both owner flags (18 flops, against one in P5). The worst paths are now
+in the estimator's own pipeline and at an LLR macro's read data:
+
+    -0.097  estimator.stage[4]/Q -> estimator.est_lane_c[9]/D
+    -0.089  llr_store.llr1.macro/A_DOUT[0] -> llr_store.llr1.rdata[0]/D
+    -0.087  estimator.weight_shift[3]/Q -> estimator.g_part[1].carry[0]/D
+
+The following table gives the global placement figures before and after.
+
+==== ========== ==========
+Run  WNS (ns)   TNS (ns)
+==== ========== ==========
+P5   -1.13      -18.32
+P6   -0.10      -0.52
+==== ========== ==========
+
+P6 meets the trial target of -0.41 ns (5% of the period) at global
+placement, with ideal clocks and estimated parasitics. The bench passes on
+the changed RTL (16 of 16 items).
 
 The macro read paths (for example ``sample1.macro/A_DOUT`` to its capture
 register, -0.22 ns in P2) rest on the macro clock lead of design review R10,
@@ -50,4 +71,4 @@ which the clock tree step does not build yet.
 3. Not run
 ==========
 
-No clock tree, routing, GDS or full sign-off of the real design has run.
+Clock tree, routing and sign-off of P6 are recorded in ``route.rst``.

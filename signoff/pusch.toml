@@ -6,6 +6,12 @@ include  = "signoff/pusch.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The power window is the decoder-aided estimation sweep. The whole pass is
+# measured beside it with -D power_from=da_pass_start_ns -D power_to=da_pass_end_ns.
+[vars]
+power_from = "da_sweep_start_ns"
+power_to   = "da_sweep_end_ns"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pusch/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/pusch/base/6_final.odb"
@@ -148,8 +154,8 @@ reason = "test_mode takes each reset around its synchronizer, and the tester hol
 # taps per rail are written by flow/power_sources.py from the placed grid.
 [power]
 mode    = "func"
-from_ns = "da_sweep_start_ns"
-to_ns   = "da_sweep_end_ns"
+from_ns = "$power_from"
+to_ns   = "$power_to"
 
 [power.sources]
 VDD = [["TopMetal1", 510.360, 1505.720], ["TopMetal1", 1510.360, 1505.720], ["TopMetal1", 2510.360, 1505.720], ["TopMetal1", 760.360, 2.500], ["TopMetal1", 2260.360, 2.500]]

@@ -1047,6 +1047,11 @@ module pusch_tb;
              + (model_first_estimate + model_combine + model_decode + model_readout + model_reencode) * clk_period_ns);
     $display("FIGURE da_sweep_start_ns %0.1f", start);
     $display("FIGURE da_sweep_end_ns %0.1f", start + model_sweep * clk_period_ns);
+
+    // The sweep opens the decoder-aided pass, so the pass's own window
+    // starts with it and lasts the measured pass length.
+    $display("FIGURE da_pass_start_ns %0.1f", start);
+    $display("FIGURE da_pass_end_ns %0.1f", start + pass * clk_period_ns);
   endtask
 
   // Run early: early exit on pass 1 and on pass 2.
