@@ -15,6 +15,7 @@ PDK_ROOT    ?= /opt/pdk
 DESIGN_JSON ?= design.json
 NUM_CORES   ?= 4
 PYTHON      ?= /usr/bin/python3
+PYTHON_EXE  ?= python3
 export FLOW_HOME PDK_ROOT DESIGN_JSON
 
 WORK    := build/flow
@@ -109,11 +110,41 @@ early: $(STAMPS)/place.done
 power-sources: $(STAMPS)/floorplan.done
 	$(PYTHON) flow/power_sources.py $(RESULTS)/power_taps.json signoff/pusch.toml
 
+# Sign-off, then the project's own checks of what sign-off does not measure.
+# The pass power run measures the whole decoder-aided pass beside the
+# estimation sweep that the main run judges.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+CLOCK_LEAD    := --min-lead-slow 0.80 --min-lead-fast 0.35
+TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
 signoff: $(STAMPS)/final.done
 	status=0; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/pusch.toml -j $(NUM_CORES) --only power --out build/signoff/pass_power \
+	    -D power_from=da_pass_start_ns -D power_to=da_pass_end_ns || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --results $(RESULTS) --final || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work build/sims/scan_shift || status=1; \
+	$(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --work build/sims/reset || status=1; \
+	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc \
+	    --spef-slow build/signoff/pusch/parasitics/slow_1p08V_125C.spef \
+	    --spef-fast build/signoff/pusch/parasitics/fast_1p32V_m40C.spef \
+	    $(CLOCK_LEAD) --out build/clock_report/final || status=1; \
+	$(PYTHON) scripts/current_density.py --ir-dir build/signoff/pusch/ir --odb $(RESULTS)/6_final.odb \
+	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density || status=1; \
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/pusch_final.png || status=1; \
 	exit $$status
+
+.PHONY: scan-sim reset-sim clock-report
+
+scan-sim: $(STAMPS)/final.done
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work build/sims/scan_shift
+
+reset-sim: $(STAMPS)/final.done
+	$(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --work build/sims/reset
+
+clock-report: $(STAMPS)/cts.done
+	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(RESULTS)/4_cts.sdc \
+	    $(CLOCK_LEAD) --out build/clock_report/cts
 
 # Every part runs even after one fails, so that a landing sees all its faults.
 ci:

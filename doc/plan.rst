@@ -448,7 +448,81 @@ The metric word holds da[k][s] in bits 7s + 6 to 7s for s = 0 to 7 and the
 8-bit a priori value that the forward unit read (Ea(k) in a natural half,
 V(pi(k)) in an interleaved one) in bits 63:56.
 
-10. Limitations
+10. Floorplan and clocking
+==========================
+
+10.1 Outline
+------------
+
+The core is twice as wide as it is tall and sized for 52% utilization at the
+first floorplan, with flip-flops counted as their scan twins. Its width
+follows from that area, since the north macro row alone (2,682 um) would
+leave a core of only 1.6 to 1. The outline below is fixed at RTL freeze
+(section 10.5).
+
+============== ======================= =================
+Item           Size (um)               Area (mm2)
+============== ======================= =================
+Core           2,953.44 x 1,477.98     4.365
+Die            2,984.16 x 1,508.22     4.501
+============== ======================= =================
+
+10.2 Macros and pins
+--------------------
+
+The macros form a north row (``sample0``, ``sample1``, ``reference0``,
+``reference1``, orientation R0) and a south row (``sample2``, ``sample3``,
+``llr0``, ``llr1``, MX), so every pin edge faces the logic band between them.
+The decoder's four macros form an island in the east of the band, with the
+metric banks west of the extrinsic banks and the SISO channel between the
+upper (R0) and lower (MX) pairs. Each macro keeps a 20 um halo, macros are at
+least 40 um apart, and narrower gaps carry placement blockages. The input
+stream pins are on the west edge, the output stream pins on the east edge,
+and the register port, clocks, resets and test pins on the north edge.
+
+10.3 Power grid
+---------------
+
+Metal1 rails are strapped by Metal5 (horizontal) and TopMetal1 (vertical)
+over the whole core, with Metal5 straps crossing each macro's Metal4 supply
+pins. Each rail has five TopMetal1 pins, three on the north edge near one
+sixth, one half and five sixths of the width and two on the south edge near
+one quarter and three quarters. Sign-off feeds the grid at those ten points
+alone. TopMetal2 is left to the chip.
+
+10.4 Clock trees
+----------------
+
+``clk`` and ``clk_reg`` each get a tree through their clock gates. The
+macros' clock pins are taken off the nets before the tree is built and hung
+back on each gate's output through one buffer after it, so every macro sees
+its clock ahead of its wrapper registers by the depth of their branch.
+
+The planned lead is 0.80 ns at the slow corner and 0.35 ns at the fast
+corner, which ``scripts/clock_report.py`` holds the layout to. It covers most
+of the macros' input hold time less the wrapper registers' clock-to-output
+time, and it also widens the read margin. The following table gives the
+figures of the address pins as timed after the clock tree. Hold buffers
+cover any input that the lead leaves short.
+
+======== ================ ====================== ==============
+Corner   Macro hold (ns)  Clock-to-output (ns)   Planned lead
+======== ================ ====================== ==============
+Slow     1.11             0.35                   0.80 ns
+Fast     0.60             0.15                   0.35 ns
+======== ================ ====================== ==============
+
+The constraints set no slew limit on clock paths, so clock-pin slew is held
+to the Liberty limits that sign-off checks.
+
+10.5 RTL freeze
+---------------
+
+RTL freeze is declared in the README together with its commit. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test.
+
+11. Limitations
 ===============
 
 LTE sub-block interleaving, rate matching and scrambling are not part of the

@@ -2,6 +2,12 @@
 # route.mk
 # Routing, fill and final reports
 # ==============================================================================
+# Timing is repaired after the tree and not again at global routing, because
+# the router's pin access crashed (signal 11 in FlexPA::genInstRowPattern) on
+# the incremental routing after that repair. Global-route parasitics also read
+# about 0.6 ns worse than the extracted ones here.
+export SKIP_INCREMENTAL_REPAIR       = 1
+
 # Antennas are repaired by the hooks, since the decap that goes into the free
 # sites before detailed routing leaves no room for the stock repair's diodes.
 export SKIP_ANTENNA_REPAIR           = 1
