@@ -34,9 +34,9 @@ REFERENCE_PATH = 8
 TURN_PER_SYMBOL = 4 + D_WALK_PER_SYMBOL
 TURN_PER_GROUP = 10
 TURN_FILL = 20
-# Combiner: coefficients ahead of each symbol 6, DFT 12, LLR round and write 6,
+# Combiner: coefficients ahead of each symbol 6, DFT 12, LLR round and write 7,
 # LLR macro write 2.
-COMBINE_DRAIN = 26
+COMBINE_DRAIN = 27
 # One DFT per codeword symbol, one transform per 4 cycles.
 DFT_CYCLES = 4
 # Eight LLR words per codeword symbol over two macros.

@@ -30,7 +30,8 @@ module combiner #(
     input  logic [LANES*92-1:0] lane_p,
 
     input  logic [15:0]         est_delta,
-    output logic [4:0]          grp_index,
+    input  logic [4:0]          grp_offset,
+    output logic [4:0]          grp_entry,
     input  logic [35:0]         grp_w,
     input  logic [8:0]          grp_tsum,
 
@@ -242,6 +243,7 @@ module combiner #(
 
   rotation_table u_rotation_table (
     .index  (table_index),
+    .mirror (8'(-rotation_index[7:0])),
     .cosine (table_value)
   );
 
@@ -250,7 +252,7 @@ module combiner #(
   always_ff @(posedge clk) begin
     if (launch) begin
       symbol_first    <= step_symbol;
-      grp_index       <= group;
+      grp_entry       <= group + grp_offset;
       first_rep_first <= (repetition == 5'd0);
       last_rep_first  <= last_repetition;
     end
@@ -389,13 +391,24 @@ module combiner #(
   // constant of rnd(acc, LLR_SHIFT) is added with the first repetition, and
   // the last repetition stores Y itself, so once the last chunk is in, the
   // queue holds the 12 DFT inputs for one cycle.
+  //
+  // The lane products are registered as they arrive, because the lanes sit
+  // at the sample banks, together with the base of their sum: the rounding
+  // constant, or the queue entry that becomes the head two cycles later.
+  // The next stage adds both antennas to the base, and the last stage only
+  // rounds and clamps.
 
-  // pair_sum holds lane l, part p (0 real, 1 imaginary) in bits 48l + 24p,
-  // and accumulator holds element m = chunk L + lane, part p in bits
-  // 56m + 28p, with the head chunk in the lowest bits.
+  // Element m = chunk L + lane, part p (0 real, 1 imaginary) sits in
+  // bits 56m + 28p of the accumulator, with the head chunk in the lowest
+  // bits, and element i = 2 lane + p of the newest chunk in bits 28i of
+  // pair_sum.
+  logic                          product_valid;
+  logic [2:0]                    product_tag;
+  logic [LANES*92-1:0]           product;
+  logic [LANES*56-1:0]           pair_base;
   logic                          pair_valid;
   logic [2:0]                    pair_tag;
-  logic [LANES*48-1:0]           pair_sum;
+  logic [LANES*56-1:0]           pair_sum;
   logic [CHUNKS*LANES*56-1:0]    accumulator;
   logic [3:0]                    llr_shift;
   logic [14:0]                   round_constant;
@@ -437,10 +450,9 @@ module combiner #(
 
   always_comb begin
     for (int i = 0; i < 2 * LANES; i++) begin
-      accumulator_next[28*i +: 28] = (pair_tag[0] ? 28'(round_constant) : accumulator[28*i +: 28])
-                                     + 28'($signed(pair_sum[24*i +: 24]));
+      accumulator_next[28*i +: 28] = pair_sum[28*i +: 28];
       if (pair_tag[1]) begin
-        accumulator_next[28*i +: 28] = combined_of(accumulator_next[28*i +: 28], llr_shift);
+        accumulator_next[28*i +: 28] = combined_of(pair_sum[28*i +: 28], llr_shift);
       end
     end
   end
@@ -450,22 +462,33 @@ module combiner #(
   // four cycles apart, which the DFT always accepts, so dft_ready is not used.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_valid  <= 1'b0;
       pair_valid     <= 1'b0;
       comb_dft_start <= 1'b0;
     end else begin
-      pair_valid     <= busy && lane_out_valid[0];
+      product_valid  <= busy && lane_out_valid[0];
+      pair_valid     <= product_valid;
       comb_dft_start <= pair_valid && pair_tag[1] && pair_tag[2];
     end
   end
 
-  // Sums follow pair_valid, and the queue is refilled by the first
-  // repetition of every codeword symbol, so no reset.
+  // Products and sums follow product_valid and pair_valid, and the queue is
+  // refilled by the first repetition of every codeword symbol, so no reset.
+  // The head two cycles later is entry 2 of the queue, as 12/L is at least 4.
   always_ff @(posedge clk) begin
-    pair_tag <= lane_out_tag[2:0];
+    product_tag <= lane_out_tag[2:0];
+    product     <= lane_p;
     for (int i = 0; i < 2 * LANES; i++) begin
-      pair_sum[24*i +: 24] <= 24'($signed(lane_p[92*(i/2) + 23*(i%2) +: 23]))
-                              + 24'($signed(lane_p[92*(i/2) + 46 + 23*(i%2) +: 23]));
+      pair_base[28*i +: 28] <= lane_out_tag[0] ? 28'(round_constant) : accumulator[2*LANES*56 + 28*i +: 28];
     end
+
+    pair_tag <= product_tag;
+    for (int i = 0; i < 2 * LANES; i++) begin
+      pair_sum[28*i +: 28] <= pair_base[28*i +: 28]
+                              + 28'($signed(product[92*(i/2) + 23*(i%2) +: 23]))
+                              + 28'($signed(product[92*(i/2) + 46 + 23*(i%2) +: 23]));
+    end
+
     accumulator <= {accumulator_next, accumulator[CHUNKS*LANES*56-1:LANES*56]};
   end
 

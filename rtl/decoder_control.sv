@@ -2,7 +2,9 @@
 // decoder_control.sv: half-iteration schedule of the turbo decoder
 // ===========================================================================
 
-module decoder_control (
+module decoder_control #(
+    parameter int SET_COPIES = 7
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -22,7 +24,7 @@ module decoder_control (
 
     output logic        half_start,
     output logic        backward_start,
-    output logic        interleaved,
+    output logic [SET_COPIES-1:0] interleaved,
     output logic        first_half,
     output logic        equal_boundaries,
     output logic        last_half
@@ -114,9 +116,33 @@ module decoder_control (
   end
 
   assign backward_start   = busy & ~half_start & (cycle == backward_cycle);
-  assign interleaved      = half[0];
   assign first_half       = (half == 3'd0);
   assign equal_boundaries = (half[2:1] == 2'b00);
   assign last_half        = (half == 3'd7);
+
+  // -------------------------------------------------------------------------
+  // Interleaved copies
+  // -------------------------------------------------------------------------
+  // Each unit gets its own flop equal to half[0], because one flop fanned
+  // out to every unit took 2.2 ns of buffers ahead of the window start
+  // metrics. A copy toggles on its own output, which keeps synthesis from
+  // merging the copies.
+  logic half_restart;
+  logic half_advance;
+
+  assign half_restart = dec_start & ~busy;
+  assign half_advance = busy & ~starting & ~half_start & (cycle == end_cycle) & (half != 3'd7);
+
+  for (genvar c = 0; c < SET_COPIES; c++) begin : set_copies
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        interleaved[c] <= 1'b0;
+      end else if (half_restart) begin
+        interleaved[c] <= 1'b0;
+      end else if (half_advance) begin
+        interleaved[c] <= ~interleaved[c];
+      end
+    end
+  end
 
 endmodule

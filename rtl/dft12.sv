@@ -141,19 +141,23 @@ module dft12 (
   always_ff @(posedge clk) begin
     logic signed [14:0] s_real;
     logic signed [14:0] s_imag;
-    logic signed [14:0] d_real;
-    logic signed [14:0] d_imag;
     logic signed [25:0] scaled_real;
     logic signed [25:0] scaled_imag;
 
     s_real = 15'(four_real[1]) + 15'(four_real[2]);
     s_imag = 15'(four_imag[1]) + 15'(four_imag[2]);
-    d_real = 15'(four_real[1]) - 15'(four_real[2]);
-    d_imag = 15'(four_imag[1]) - 15'(four_imag[2]);
 
-    // 887 d + 512 = 1024 d - 128 d - 8 d - d + 512
-    scaled_real = (26'(d_real) <<< 10) - (26'(d_real) <<< 7) - (26'(d_real) <<< 3) - 26'(d_real) + 26'sd512;
-    scaled_imag = (26'(d_imag) <<< 10) - (26'(d_imag) <<< 7) - (26'(d_imag) <<< 3) - 26'(d_imag) + 26'sd512;
+    // 887 d + 512 with d = row 1 - row 2, as 1024 d - 128 d - 8 d - d + 512.
+    // The terms of both rows go into one sum, so that no carry chain forms
+    // d ahead of it.
+    scaled_real = (26'(four_real[1]) <<< 10) - (26'(four_real[1]) <<< 7) - (26'(four_real[1]) <<< 3)
+                  - 26'(four_real[1])
+                  - (26'(four_real[2]) <<< 10) + (26'(four_real[2]) <<< 7) + (26'(four_real[2]) <<< 3)
+                  + 26'(four_real[2]) + 26'sd512;
+    scaled_imag = (26'(four_imag[1]) <<< 10) - (26'(four_imag[1]) <<< 7) - (26'(four_imag[1]) <<< 3)
+                  - 26'(four_imag[1])
+                  - (26'(four_imag[2]) <<< 10) + (26'(four_imag[2]) <<< 7) + (26'(four_imag[2]) <<< 3)
+                  + 26'(four_imag[2]) + 26'sd512;
 
     three_last    <= four_last;
     three_inverse <= four_inverse;

@@ -49,7 +49,8 @@ module estimator #(
     input  logic [23:0]         llr_rd_data1,
 
     output logic [15:0]         est_delta,
-    input  logic [4:0]          grp_index,
+    output logic [4:0]          grp_offset,
+    input  logic [4:0]          grp_entry,
     output logic [35:0]         grp_w,
     output logic [8:0]          grp_tsum
 );
@@ -169,6 +170,7 @@ module estimator #(
   logic                   pairs_within;
   logic [7:0]             record;
   logic [4:0]             walk_group;
+  logic [4:0]             walk_entry;
 
   logic                   symbol_advance;
   logic                   data_symbol;
@@ -246,6 +248,7 @@ module estimator #(
       group_start     <= 1'b0;
       record          <= '0;
       walk_group      <= '0;
+      walk_entry      <= '0;
     end else if (est_start || walker_load) begin
       sweep           <= est_start;
       if (est_start) begin
@@ -264,6 +267,7 @@ module estimator #(
       group_start     <= 1'b1;
       record          <= '0;
       walk_group      <= '0;
+      walk_entry      <= est_start ? 5'(GROUPS) : grp_offset;
     end else if (symbol_advance) begin
       if (sweep) begin
         sweep <= next_used;
@@ -280,6 +284,7 @@ module estimator #(
       group_start     <= group_wrap;
       record          <= record + 8'd1;
       walk_group      <= walk_group + {4'd0, group_wrap};
+      walk_entry      <= walk_entry + {4'd0, group_wrap};
       if (!first_pass) begin
         slot_position <= (slot_position == 3'd6) ? 3'd0 : slot_position + 3'd1;
       end
@@ -698,6 +703,69 @@ module estimator #(
   assign land_tag = lane_out_tag[8:0];
   assign land_op  = land ? land_tag[2:0] : 3'd0;
 
+  // The sums take their operation from a copy of the lane's tag pipeline
+  // here, decoded into flags a cycle ahead, because the lane's own tag
+  // arrived too late for the operand selects. A lane result lands two
+  // cycles after its issue, so the copy matches land and land_tag.
+  typedef struct packed {
+    logic sweep;
+    logic sweep_first;
+    logic joined;
+    logic joined_first;
+    logic joined_round;
+    logic joined_terms;
+    logic joined_near;
+    logic turn;
+    logic turn_first;
+    logic replace;
+  } sum_flags_t;
+
+  logic       issued_valid;
+  logic [8:0] issued_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+    end else begin
+      issued_valid <= est_lane_valid;
+    end
+  end
+
+  // Qualified by issued_valid, so no reset
+  always_ff @(posedge clk) begin
+    issued_tag <= est_lane_tag[8:0];
+  end
+
+  // Flags of one half: high selects the antenna 1 half of a turn
+  function automatic sum_flags_t sum_flags(input logic valid, input logic [8:0] tag,
+                                           input logic high_half);
+    sum_flags_t flags;
+
+    flags.sweep        = valid && (tag[2:0] == OP_SWEEP);
+    flags.sweep_first  = flags.sweep && tag[4];
+    flags.joined       = valid && (tag[2:0] == OP_CROSS);
+    flags.joined_first = flags.joined && tag[4];
+    flags.joined_round = flags.joined_first && tag[8];
+    flags.joined_terms = flags.joined && tag[7];
+    flags.joined_near  = flags.joined && tag[3];
+    flags.turn         = valid && (tag[2:0] == OP_TURN) && (tag[3] == high_half);
+    flags.turn_first   = flags.turn && tag[4];
+    flags.replace      = flags.sweep_first || flags.joined_first || flags.turn_first;
+    return flags;
+  endfunction
+
+  // Checked from the first cycle after reset, so that a four-state
+  // simulation does not report the unknown state before it.
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_part
     logic signed [22:0]     product [LANES][2];
     logic signed [HALF-1:0] low_base;
@@ -706,10 +774,42 @@ module estimator #(
     logic signed [HALF-1:0] high_terms [3];
     logic signed [2*HALF-1:0] cross_x;
     logic signed [2*HALF-1:0] cross_y;
+    logic signed [2*HALF-1:0] cross_x_high;
+    logic signed [2*HALF-1:0] cross_y_high;
     logic [HALF+1:0]        low_sum;
     logic [HALF-1:0]        high_sum;
     logic [1:0]             carry;
-    logic                   joined;
+    sum_flags_t             low_flags;
+    sum_flags_t             high_flags;
+    sum_flags_t             low_next;
+    sum_flags_t             high_next;
+
+    // One set of flags for each half of each part. A set loads only when
+    // it differs from the decode, and the compare with its own output keeps
+    // synthesis from merging the sets.
+    assign low_next  = sum_flags(issued_valid, issued_tag, 1'b0);
+    assign high_next = sum_flags(issued_valid, issued_tag, 1'b1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_flags  <= '0;
+        high_flags <= '0;
+      end else begin
+        if (low_flags != low_next) begin
+          low_flags <= low_next;
+        end
+        if (high_flags != high_next) begin
+          high_flags <= high_next;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checking) begin
+        lane_tag_copy : assert (low_flags == sum_flags(land, land_tag, 1'b0)
+                                && high_flags == sum_flags(land, land_tag, 1'b1));
+      end
+    end
 
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
@@ -718,61 +818,43 @@ module estimator #(
         end
       end
 
-      cross_x = land_tag[3] ? (54'(product[0][1]) <<< 8) : (54'(product[0][1]) <<< 16);
-      cross_y = land_tag[3] ? (54'(product[0][0]) <<< 8) : 54'(product[0][0]);
+      cross_x      = low_flags.joined_near ? (54'(product[0][1]) <<< 8) : (54'(product[0][1]) <<< 16);
+      cross_y      = low_flags.joined_near ? (54'(product[0][0]) <<< 8) : 54'(product[0][0]);
+      cross_x_high = high_flags.joined_near ? (54'(product[0][1]) <<< 8) : (54'(product[0][1]) <<< 16);
+      cross_y_high = high_flags.joined_near ? (54'(product[0][0]) <<< 8) : 54'(product[0][0]);
 
-      joined    = 1'b0;
-      low_base  = low[p];
-      high_base = high[p];
+      // Bases
+      low_base  = ({HALF{!low_flags.replace}} & low[p])
+                | ({HALF{low_flags.sweep_first}} & HALF'(128))
+                | ({HALF{low_flags.joined_round}} & HALF'(32768))
+                | ({HALF{low_flags.turn_first}} & rounding);
+      high_base = ({HALF{!high_flags.replace}} & high[p])
+                | ({HALF{high_flags.sweep_first}} & HALF'(128))
+                | ({HALF{high_flags.turn_first}} & rounding);
+
+      // Sweep terms, one a lane
       for (int t = 0; t < 3; t++) begin
         low_terms[t]  = '0;
         high_terms[t] = '0;
       end
+      for (int l = 0; l < LANES; l++) begin
+        low_terms[l]  = {HALF{low_flags.sweep}} & HALF'(product[l][0]);
+        high_terms[l] = {HALF{high_flags.sweep}} & HALF'(product[l][1]);
+      end
 
-      case (land_op)
-        OP_SWEEP: begin
-          if (land_tag[4]) begin
-            low_base  = HALF'(128);
-            high_base = HALF'(128);
-          end
-          for (int l = 0; l < LANES; l++) begin
-            low_terms[l]  = HALF'(product[l][0]);
-            high_terms[l] = HALF'(product[l][1]);
-          end
-        end
-        OP_CROSS: begin
-          joined = 1'b1;
-          if (land_tag[4]) begin
-            low_base  = land_tag[8] ? HALF'(32768) : '0;
-            high_base = '0;
-          end
-          if (land_tag[7]) begin
-            low_terms[0]  = cross_x[HALF-1:0];
-            low_terms[1]  = cross_y[HALF-1:0];
-            high_terms[0] = cross_x[2*HALF-1:HALF];
-            high_terms[1] = cross_y[2*HALF-1:HALF];
-          end
-        end
-        OP_TURN: begin
-          if (land_tag[3]) begin
-            if (land_tag[4]) begin
-              high_base = rounding;
-            end
-            high_terms[0] = HALF'(product[0][1]);
-            high_terms[1] = HALF'(product[0][0] >>> 8);
-            high_terms[2] = HALF'(product[0][0][7]);
-          end else begin
-            if (land_tag[4]) begin
-              low_base = rounding;
-            end
-            low_terms[0] = HALF'(product[0][1]);
-            low_terms[1] = HALF'(product[0][0] >>> 8);
-            low_terms[2] = HALF'(product[0][0][7]);
-          end
-        end
-        default: begin
-        end
-      endcase
+      // D terms
+      low_terms[0]  = low_terms[0] | ({HALF{low_flags.joined_terms}} & cross_x[HALF-1:0]);
+      low_terms[1]  = low_terms[1] | ({HALF{low_flags.joined_terms}} & cross_y[HALF-1:0]);
+      high_terms[0] = high_terms[0] | ({HALF{high_flags.joined_terms}} & cross_x_high[2*HALF-1:HALF]);
+      high_terms[1] = high_terms[1] | ({HALF{high_flags.joined_terms}} & cross_y_high[2*HALF-1:HALF]);
+
+      // Derotation terms, rnd(z c, 8) into the half of the antenna
+      low_terms[0]  = low_terms[0] | ({HALF{low_flags.turn}} & HALF'(product[0][1]));
+      low_terms[1]  = low_terms[1] | ({HALF{low_flags.turn}} & HALF'(product[0][0] >>> 8));
+      low_terms[2]  = low_terms[2] | ({HALF{low_flags.turn}} & HALF'(product[0][0][7]));
+      high_terms[0] = high_terms[0] | ({HALF{high_flags.turn}} & HALF'(product[0][1]));
+      high_terms[1] = high_terms[1] | ({HALF{high_flags.turn}} & HALF'(product[0][0] >>> 8));
+      high_terms[2] = high_terms[2] | ({HALF{high_flags.turn}} & HALF'(product[0][0][7]));
 
       low_sum  = (HALF+2)'($unsigned(low_base)) + (HALF+2)'($unsigned(low_terms[0]))
                  + (HALF+2)'($unsigned(low_terms[1])) + (HALF+2)'($unsigned(low_terms[2]));
@@ -784,7 +866,7 @@ module estimator #(
     always_ff @(posedge clk) begin
       low[p]  <= low_sum[HALF-1:0];
       high[p] <= high_sum;
-      carry   <= joined ? low_sum[HALF+1:HALF] : 2'd0;
+      carry   <= low_flags.joined ? low_sum[HALF+1:HALF] : 2'd0;
     end
   end
 
@@ -868,10 +950,17 @@ module estimator #(
   // lane product and moves by the step 2 delta (14 delta on the first pass).
   // i = ((P + 64) >> 7) mod 1024; COS is looked up two cycles after a
   // symbol's first read and SIN one cycle later, SIN[i] = COS[i - 256].
+  // The phase register holds P + 64, so i is its top ten bits and no adder
+  // sits ahead of the table. The 64 goes into the zero low byte of the
+  // starting product, and the step stays unbiased. phase_mirror holds
+  // 127 - phase, whose bits 14:7 are -i mod 256, the table's fold.
 
   logic [16:0]       phase;
   logic [16:0]       phase_step;
   logic [16:0]       product_sum;
+  logic [16:0]       product_start;
+  logic [16:0]       mirror_start;
+  logic [16:0]       phase_mirror;
   logic [2:0]        slot;
   logic [9:0]        rotation_index;
   logic [9:0]        table_index;
@@ -879,15 +968,24 @@ module estimator #(
 
   always_comb begin
     product_sum    = 17'({$signed(lane_p[68:46]), 8'd0}) + 17'($signed(lane_p[22:0]));
-    rotation_index = phase[16:7] + {9'd0, phase[6]};
+    product_start  = 17'({$signed(lane_p[68:46]), 8'd64}) + 17'($signed(lane_p[22:0]));
+    mirror_start   = 17'd63 - 17'({$signed(lane_p[68:46]), 8'd0}) - 17'($signed(lane_p[22:0]));
+    rotation_index = phase[16:7];
     table_index    = slot[2] ? {rotation_index[9:8] - 2'd1, rotation_index[7:0]}
                              : rotation_index;
   end
 
   rotation_table u_rotation_table (
     .index  (table_index),
+    .mirror (phase_mirror[14:7]),
     .cosine (table_value)
   );
+
+  always_ff @(posedge clk) begin
+    if (checking && slot != '0) begin
+      table_mirror : assert (phase_mirror[14:7] == 8'(-phase[14:7]));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -902,9 +1000,11 @@ module estimator #(
   // symbol sits in rotation_cosine and rotation_sine.
   always_ff @(posedge clk) begin
     if (land_op == OP_PRODUCT && !land_tag[3]) begin
-      phase <= product_sum;
+      phase        <= product_start;
+      phase_mirror <= mirror_start;
     end else if (slot[2]) begin
-      phase <= phase + phase_step;
+      phase        <= phase + phase_step;
+      phase_mirror <= phase_mirror - phase_step;
     end
     if (land_op == OP_PRODUCT && land_tag[3]) begin
       phase_step <= product_sum;
@@ -975,13 +1075,19 @@ module estimator #(
     weight_shift <= (bit_length(magnitude_or) > 5'd8) ? bit_length(magnitude_or) - 5'd8 : 5'd0;
   end
 
-  assign rounding = (turn_second && weight_shift != '0) ? HALF'(1) << (weight_shift - 5'd1) : '0;
+  // 2^(sh-1) for the second walk. Registered to keep the shifter out of
+  // the sums, and settled long before the second walk's first sum, so it
+  // runs free without a reset.
+  always_ff @(posedge clk) begin
+    rounding <= (turn_second && weight_shift != '0) ? HALF'(1) << (weight_shift - 5'd1) : '0;
+  end
 
   // ===========================================================================
   // Group table
   // ===========================================================================
   // Groups are shifted in at the top of each table, so group g sits in entry
-  // 24 - NG + g. tf + tl is written by the sweep, W by the second
+  // 24 - NG + g, and grp_offset holds 24 - NG. tf + tl is written by the
+  // sweep, a cycle after its last chunk of the group, W by the second
   // derotation walk. Each table runs on its own gated clock, which ticks only
   // for a write, because a held flip-flop would need a multiplexer. The
   // tables are written by every pass before they are read, so they need no
@@ -989,46 +1095,57 @@ module estimator #(
 
   logic [GROUPS-1:0][8:0]  tsum_table;
   logic [7:0]  group_first;
-  logic [4:0]  group_count;
-  logic [4:0]  table_group;
-  logic [4:0]  table_entry;
   logic        tsum_write;
+  logic [8:0]  tsum_value;
   logic [1:0]  weight_write;
   logic        tsum_clk;
   logic [1:0]  weight_clk;
 
-  assign tsum_write  = sweep && last_chunk && group_last;
-  assign table_group = (stage == STAGE_TURN) ? walk_group : grp_index;
-  assign table_entry = table_group + 5'(GROUPS) - group_count;
-  assign grp_tsum    = table_tsum;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_count <= '0;
-    end else if (est_start) begin
-      group_count <= '0;
-    end else if (tsum_write) begin
-      group_count <= group_count + 5'd1;
+      tsum_write <= 1'b0;
+      grp_offset <= 5'(GROUPS);
+    end else begin
+      tsum_write <= sweep && last_chunk && group_last;
+      if (est_start) begin
+        grp_offset <= 5'(GROUPS);
+      end else if (tsum_write) begin
+        grp_offset <= grp_offset - 5'd1;
+      end
     end
   end
 
-  // Read port, as a binary multiplexer tree
+  // Runs free and is written to the table only the cycle after a group's
+  // last chunk, so no reset.
+  always_ff @(posedge clk) begin
+    tsum_value <= {1'b0, group_start ? symbol : group_first} + {1'b0, symbol};
+  end
+
+  // Read ports, as binary multiplexer trees. The combiner reads W and
+  // tf + tl at grp_entry, and the derotation walk reads tf + tl at
+  // walk_entry, each on its own tree to keep the walk's stage out of the
+  // combiner's path.
   logic [31:0][44:0] read_level;
+  logic [31:0][8:0]  walk_level;
 
   always_comb begin
     read_level = '0;
+    walk_level = '0;
     for (int e = 0; e < GROUPS; e++) begin
       read_level[e] = {tsum_table[e], g_weight[1].weight_table[e], g_weight[0].weight_table[e]};
+      walk_level[e] = tsum_table[e];
     end
     for (int b = 0; b < 5; b++) begin
       for (int e = 0; e < 16; e++) begin
         if (e < (16 >> b)) begin
-          read_level[e] = table_entry[b] ? read_level[2*e+1] : read_level[2*e];
+          read_level[e] = grp_entry[b] ? read_level[2*e+1] : read_level[2*e];
+          walk_level[e] = walk_entry[b] ? walk_level[2*e+1] : walk_level[2*e];
         end
       end
     end
     grp_w      = read_level[0][35:0];
-    table_tsum = read_level[0][44:36];
+    grp_tsum   = read_level[0][44:36];
+    table_tsum = walk_level[0];
   end
 
   // Loaded at each group start of the sweep before its use, so no reset.
@@ -1049,7 +1166,7 @@ module estimator #(
     for (int e = 0; e < GROUPS - 1; e++) begin
       tsum_table[e] <= tsum_table[e+1];
     end
-    tsum_table[GROUPS-1] <= {1'b0, group_start ? symbol : group_first} + {1'b0, symbol};
+    tsum_table[GROUPS-1] <= tsum_value;
   end
 
   assign weight_write = {close_second, close_first} & {2{turn_second}};

@@ -509,7 +509,8 @@ module pusch #(
   logic [8:0]  est_llr_rd_addr1;
   logic [23:0] llr_rd_data0;
   logic [23:0] llr_rd_data1;
-  logic [4:0]  grp_index;
+  logic [4:0]  grp_offset;
+  logic [4:0]  grp_entry;
   logic [35:0] grp_w;
   logic [8:0]  grp_tsum;
 
@@ -553,7 +554,8 @@ module pusch #(
       .llr_rd_data0     (llr_rd_data0),
       .llr_rd_data1     (llr_rd_data1),
       .est_delta        (est_delta),
-      .grp_index        (grp_index),
+      .grp_offset       (grp_offset),
+      .grp_entry        (grp_entry),
       .grp_w            (grp_w),
       .grp_tsum         (grp_tsum)
   );
@@ -593,7 +595,8 @@ module pusch #(
       .lane_out_tag     (lane_out_tag),
       .lane_p           (lane_p),
       .est_delta        (est_delta),
-      .grp_index        (grp_index),
+      .grp_offset       (grp_offset),
+      .grp_entry        (grp_entry),
       .grp_w            (grp_w),
       .grp_tsum         (grp_tsum),
       .comb_dft_start   (comb_dft_start),

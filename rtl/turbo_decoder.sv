@@ -52,12 +52,16 @@ module turbo_decoder (
   logic [9:0]  twice_f2;
   logic        half_start;
   logic        backward_start;
-  logic        interleaved;
+  logic [6:0]  interleaved;
   logic        first_half;
   logic        equal_boundaries;
   logic        last_half;
 
-  decoder_control control (
+  // Copies of the interleaved flag: forward unit, tail metrics, boundary
+  // turns, boundary reads, backward unit, output unit, extrinsic store
+  decoder_control #(
+      .SET_COPIES (7)
+  ) control (
       .clk              (clk),
       .rst_n            (rst_n),
       .dec_start        (dec_start),
@@ -100,7 +104,7 @@ module turbo_decoder (
       .clk               (clk),
       .rst_n             (rst_n),
       .half_start        (half_start),
-      .interleaved       (interleaved),
+      .interleaved       (interleaved[0]),
       .first_half        (first_half),
       .block_size        (block_size),
       .last_step         (last_step),
@@ -139,7 +143,7 @@ module turbo_decoder (
       .clk         (clk),
       .rst_n       (rst_n),
       .start       (half_start),
-      .interleaved (interleaved),
+      .interleaved (interleaved[1]),
       .llr_tail    (llr_tail),
       .tail_beta   (tail_beta)
   );
@@ -147,13 +151,13 @@ module turbo_decoder (
   boundary_store boundaries (
       .clk            (clk),
       .rotate         (boundary_rotate),
-      .rotate_set     (interleaved),
+      .rotate_set     (interleaved[2]),
       .write_enable   (boundary_write),
       .write_set      (boundary_write_set),
       .write_last     (boundary_write_last),
       .write_state    (boundary_write_state),
       .write_distance (boundary_write_distance),
-      .read_set       (interleaved),
+      .read_set       (interleaved[3]),
       .read_distance  (boundary_read_distance)
   );
 
@@ -177,7 +181,7 @@ module turbo_decoder (
       .rst_n                   (rst_n),
       .half_start              (half_start),
       .start                   (backward_start),
-      .interleaved             (interleaved),
+      .interleaved             (interleaved[4]),
       .equal_boundaries        (equal_boundaries),
       .last_step               (last_step),
       .last_window             (last_window),
@@ -216,7 +220,7 @@ module turbo_decoder (
       .clk               (clk),
       .rst_n             (rst_n),
       .half_start        (half_start),
-      .interleaved       (interleaved),
+      .interleaved       (interleaved[5]),
       .last_half         (last_half),
       .ext_scale         (set_ext_scale),
       .block_size        (block_size),
@@ -332,7 +336,7 @@ module turbo_decoder (
   logic [15:0] value_byte_mask;
 
   assign value_byte_mask    = value_write_high ? 16'hFF00 : 16'h00FF;
-  assign forward_value_data = interleaved ? value_rdata[0] : value_rdata[1];
+  assign forward_value_data = interleaved[6] ? value_rdata[0] : value_rdata[1];
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -344,7 +348,7 @@ module turbo_decoder (
     end
 
     if (decoding) begin
-      if (interleaved) begin
+      if (interleaved[6]) begin
         value_req[0]  = forward_value_request;
         value_addr[0] = forward_value_address;
         value_req[1]  = value_write;
@@ -457,7 +461,7 @@ module turbo_decoder (
       end
 
       // A boundary set is never turned and written in one cycle
-      assert (!(boundary_rotate && boundary_write && interleaved == boundary_write_set))
+      assert (!(boundary_rotate && boundary_write && interleaved[2] == boundary_write_set))
         else $error("boundary set %0d turned and written in one cycle", boundary_write_set);
 
       // The decision read port is used only while the decoder is idle

@@ -975,7 +975,7 @@ module pusch_tb;
     per_symbol = ceiling(12 * reps, LANES);
     if (per_symbol < 4)
       per_symbol = 4;
-    model_combine = nsr * per_symbol + 26;
+    model_combine = nsr * per_symbol + 27;
     model_decode = 8 * (k + 128 + 10);
     model_readout = k / 2 + 8;
     model_reencode = (k > 4 * nsr ? k : 4 * nsr) + 26;

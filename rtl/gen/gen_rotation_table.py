@@ -24,7 +24,8 @@ def cosine(table, i):
 
 def folded(table, i):
     quadrant, offset = i >> 8, i & 255
-    index = 256 - offset if quadrant & 1 else offset
+    mirror = -offset & 255
+    index = ((offset == 0) << 8 | mirror) if quadrant & 1 else offset
     negative = (quadrant >> 1) ^ (quadrant & 1)
     return -table[index] if negative else table[index]
 
@@ -45,16 +46,19 @@ def main():
         "",
         "module rotation_table (",
         "    input  logic [9:0]        index,",
+        "    input  logic [7:0]        mirror,",
         "    output logic signed [8:0] cosine",
         ");",
         "",
         "  logic [8:0] offset;",
         "  logic [7:0] magnitude;",
         "",
-        "  // fold onto the quarter wave",
+        "  // Fold onto the quarter wave. mirror must be -index[7:0] mod 256, which",
+        "  // a user can keep in a register, so that no subtraction sits ahead of",
+        "  // the table.",
         "  always_comb begin",
         "    if (index[8]) begin",
-        "      offset = 9'd256 - {1'b0, index[7:0]};",
+        "      offset = {index[7:0] == 8'd0, mirror};",
         "    end else begin",
         "      offset = {1'b0, index[7:0]};",
         "    end",
