@@ -40,23 +40,26 @@ R6    serious  The re-encoder needed 1.5 reads a step      The read-out copies t
                from one macro                              the other extrinsic macro                 ``test=early`` (case ``pass2``)
 R7    serious  A register access could be performed        Four-phase front end, acknowledge kept   ``test=reg_reset``
                twice across a reset of one domain          across a core reset (interface.rst 6)
-R8    serious  Unloaded values reached the CRC and the     Forced a priori and boundaries, whole    ``test=errors``; gate simulation from
-               outputs                                     descriptor check, lone error status      random and all-ones starts (not yet run)
-R9    serious  BIST accesses were untimed                  BIST clock on the functional clock net,  ``test=bist``; ``constrained`` check in
-                                                           BIST_EN changed only when idle           both modes (not yet run)
-R10   serious  Macro input hold failed with balanced       Each macro clock leads its wrapper       Hold at both corners after the clock
-               clocks                                      registers by about 0.8 ns                tree, macro clock lead script (not yet
-                                                                                                     run)
+R8    serious  Unloaded values reached the CRC and the     Forced a priori and boundaries, whole    ``test=errors``; sign-off ``gatesim``
+               outputs                                     descriptor check, lone error status      from random and all-ones starts (run R1)
+R9    serious  BIST accesses were untimed                  BIST clock on the functional clock net,  ``test=bist`` on the final netlist
+                                                           BIST_EN changed only when idle           (``gatesim``); ``constrained`` check in
+                                                                                                     both modes (run R1)
+R10   serious  Macro input hold failed with balanced       Each macro clock leads its wrapper       Sign-off hold at both corners;
+               clocks                                      registers by about 0.8 ns                ``scripts/clock_report.py`` in
+                                                                                                     ``make signoff`` (run R1: short on the
+                                                                                                     two LLR macros)
 R11   serious  L = 1 missed the outline and the latency    L chosen among values with 10% latency   Cell counts and cycle model in ``runs/``
                                                            margin; width from the north row
 R12   serious  The decoder channel was too small           250 um channel                           Placement density and congestion of the
                                                                                                      first placement in ``runs/``
-R13   serious  A whole-pass power window hid the           Window on the decoder-aided sweep        Power and IR checks on that window (not
-               heaviest phase                                                                        yet run)
-R14   serious  A plain spare flop broke full scan          Spare flops are scan flops on the         Scan shift simulation of the ECO netlist
-                                                           chains                                   (not yet run)
-R15   serious  Full via stacks under wide TopMetal1        5 um straps at 50 um, Metal5 at 100 um    Global-route congestion and IR (not yet
-               straps blocked 40% of the tracks                                                      run)
+R13   serious  A whole-pass power window hid the           Window on the decoder-aided sweep        Sign-off ``power`` and ``ir`` on that
+               heaviest phase                                                                        window, pass power beside it (run R1)
+R14   serious  A plain spare flop broke full scan          Spare flops are scan flops on the         ``scripts/scan_shift_sim.py`` on the
+                                                           chains                                   final netlist (run R1); the ECO netlist
+                                                                                                     does not exist yet
+R15   serious  Full via stacks under wide TopMetal1        5 um TopMetal1 straps at 50 um, 2.4 um    Global-route congestion and sign-off
+               straps blocked 40% of the tracks            Metal5 straps at 52.9 um                  ``ir`` (run R1)
 m1    minor    The boundary store needs 784 bits           Counted in the cell table                 Synthesis cell count
 m2    minor    Padding spreads through the DFT into all    The re-encoder regenerates the padding   References against the model
                references of the last symbol
