@@ -12,33 +12,42 @@
 # the depth of their branch.
 set block [ord::get_db_block]
 set macro_buffer 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
-  set pins {}
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin net_name
-    if {$inst_name ne $macro} {
-      continue
+    if {$inst_name eq $macro} {
+      set net [$block findNet $net_name]
     }
-    set net [$block findNet $net_name]
-    [[$block findInst $inst_name] findITerm $pin] connect $net
-    lappend pins "$inst_name/$pin"
   }
 
-  # The buffer stands at the net's driver, the clock gate or the clock port
+  # The buffer stands at the clock gate, or at the macro on an ungated clock
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set location [[$driver getInst] getLocation]
   } else {
-    set location [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getLocation]
+    set location [[$block findInst $macro] getLocation]
   }
-  set units [$block getDbUnitsPerMicron]
-  set x [expr {[lindex $location 0] / double($units)}]
-  set y [expr {[lindex $location 1] / double($units)}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-    -buffer_name macro_clock_buffer_$macro_buffer -net_name macro_clock_$macro_buffer
+
+  # insert_buffer stops on the parasitics that the tree step left (EST-0104),
+  # so the buffer is made in the database.
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$macro_buffer]
+  set branch [odb::dbNet_create $block macro_clock_$macro_buffer]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin
+    if {$inst_name eq $macro} {
+      [[$block findInst $inst_name] findITerm $pin] connect $branch
+    }
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
   incr macro_buffer
 }
+global_connect
 
 estimate_parasitics -placement
 repair_clock_nets
