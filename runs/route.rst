@@ -106,6 +106,9 @@ Check           Worst figure
                 RTL, with 1,775 RTL registers unmatched
 ``structure``   Eight unread inputs (``reg_wdata[31:24]``), since listed
                 under ``[[allow]]`` with their reason
+``drc``         89 density markers: Metal2 to Metal5 below their global and
+                800 um window minimums, TopMetal1 below 25%, TopMetal2
+                empty. No other rule of the kit's decks fired
 =============== ==============================================================
 
 The worst setup path is the one the flow's own final report shows
@@ -184,7 +187,8 @@ clock-pin slew script ran.
 7. Not run
 ==========
 
-No repair ran after routing, and no ECO stage exists yet. The pass-cap
+No repair ran after routing, and no ECO stage exists yet. No metal fill
+was inserted, so the density rules fail. The pass-cap
 change has not been made. RTL freeze has not been declared, because the RTL
 changed after this run (shorter paths for the setup misses, bench and
 mutants passing).

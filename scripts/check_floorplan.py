@@ -228,8 +228,9 @@ def check_macros(report, design):
             problems.append(f"{name}: placement status {inst.getPlacementStatus()}, not fixed")
         rect = box(inst.getBBox(), design.dbu)
         boxes[name] = rect
-        grid = 5
-        if rect[0] * 1000 % grid or rect[1] * 1000 % grid:
+        # Judged in database units, since microns carry rounding errors
+        grid = round(5 * design.dbu / 1000)
+        if inst.getBBox().xMin() % grid or inst.getBBox().yMin() % grid:
             problems.append(f"{name}: origin ({rect[0]}, {rect[1]}) off the 5 nm grid")
         core = design.core
         if rect[0] - core[0] < HALO - 1e-3 or rect[1] - core[1] < HALO - 1e-3 or core[2] - rect[2] < HALO - 1e-3 or core[3] - rect[3] < HALO - 1e-3:

@@ -167,5 +167,5 @@ from_ns = "$power_from"
 to_ns   = "$power_to"
 
 [power.sources]
-VDD = [["TopMetal1", 510.360, 1505.720], ["TopMetal1", 1510.360, 1505.720], ["TopMetal1", 2510.360, 1505.720], ["TopMetal1", 760.360, 2.500], ["TopMetal1", 2260.360, 2.500]]
-VSS = [["TopMetal1", 485.360, 1505.720], ["TopMetal1", 1485.360, 1505.720], ["TopMetal1", 2485.360, 1505.720], ["TopMetal1", 735.360, 2.500], ["TopMetal1", 2235.360, 2.500]]
+VDD = [["TopMetal1", 510.360, 1513.280], ["TopMetal1", 1510.360, 1513.280], ["TopMetal1", 2510.360, 1513.280], ["TopMetal1", 760.360, 2.500], ["TopMetal1", 2260.360, 2.500]]
+VSS = [["TopMetal1", 485.360, 1513.280], ["TopMetal1", 1485.360, 1513.280], ["TopMetal1", 2485.360, 1513.280], ["TopMetal1", 735.360, 2.500], ["TopMetal1", 2235.360, 2.500]]
