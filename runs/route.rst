@@ -87,9 +87,10 @@ another routing pass, and detailed routing with its antenna rounds took
 4. Sign-off
 ===========
 
-``signoff run signoff/pusch.toml`` ran in full, in both modes, on the GDS of
-this run. The following table lists every check that failed, with its worst
-figure.
+``signoff run signoff/pusch.toml --record`` ran in full, in both modes, on
+the GDS of this run, in 61 minutes at ten jobs (the DRC deck's largest rule
+set took 61 of them). Its verdict was SIGNOFF FAIL, with 23 checks passed.
+The following table lists every check that failed, with its worst figure.
 
 =============== ==============================================================
 Check           Worst figure
@@ -150,14 +151,16 @@ only sources.
 ===================================== ============ =========== ============
 Figure                                Value        Limit       Source
 ===================================== ============ =========== ============
-Power, decoder-aided sweep            SWEEP_MW     --          ``power``
+Power, decoder-aided sweep            98.5 mW      --          ``power``
 Power, whole decoder-aided pass       91.5 mW      --          ``power``
 IR drop, VDD                          1.10%        1.6%        ``ir``
 IR drop, VSS                          0.92%        1.6%        ``ir``
 ===================================== ============ =========== ============
 
 Of the pass's 91.5 mW, 41.1 mW is clock power, 33.2 mW sequential, 9.6 mW
-in the macros and 7.6 mW combinational.
+in the macros and 7.6 mW combinational. The sweep draws 1.08 times the
+pass's average, less than the 1.45 that the plan estimated, so the
+factor of 1.25 in the IR limit covers it.
 
 6. Own checks
 =============
@@ -178,6 +181,23 @@ Script                      Result  Figures
 ``current_density.py``      fail    Metal1 at 67% (VDD) and 70% (VSS) of the DC limit
                                     near (810, 260) um; other layers at most 28%
 =========================== ======= ===================================================
+
+Each script was also run once on a bad input, and each failed as it should.
+The following table gives those runs.
+
+=========================== =========================================== ==================================================
+Script                      Bad input                                   Result
+=========================== =========================================== ==================================================
+``scan_shift_sim.py``       ``--break-chain 6`` (one scan enable tied   chain 6 fails with 723 wrong bits, the other
+                            low), and ``--break-how link``              chains pass; a cut link fails the trace
+``reset_sim.py``            ``--break-reset out_tvalid`` (its reset     ``out_tvalid`` unknown for all 42 cycles after
+                            pin tied inactive)                          release
+``clock_report.py``         tree database of an older build with no     every macro short of the lead, from -0.120 ns
+                            macro lead                                  to 0.000 ns at the slow corner
+``current_density.py``      one Metal5 current scaled by five, and a    the scaled segment over its limit; the unknown
+                            row moved to an unknown layer               layer reported as having no DC limit
+``check_floorplan.py``      ``tests/cases/floorplan_turned_macro.def``  fails on the turned macro and the moved pin
+=========================== =========================================== ==================================================
 
 The LLR macros' clocks arrive 0.3 to 0.4 ns later than the other macros',
 because their buffer stands at the LLR clock gate and drives the long wire

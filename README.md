@@ -43,7 +43,7 @@ RTL). The following table compares the targets with the measured results.
 | Routing, antenna, LVS, grid | clean | pass | R1 |
 | DRC | clean | 89 density markers (no metal fill yet; TopMetal2 is the chip's), no other marker | R1, `drc` |
 | Static IR drop | 1.6% at the measured power | VDD 1.10%, VSS 0.92% | R1, `ir` |
-| Power | reported | SWEEP_POWER in the decoder-aided sweep, 91.5 mW over the whole pass | R1, `power` |
+| Power | reported | 98.5 mW in the decoder-aided sweep, 91.5 mW over the whole pass | R1, `power` |
 | Current density | 56% of the DC limit at the measured power | 70% on Metal1 near (880, 272) um; other layers at most 28% | R1, `scripts/current_density.py` |
 | Macro clock lead | 0.80 ns slow, 0.35 ns fast | ten macros 0.83 to 1.19 ns; LLR macros 0.55 ns (slow), 0.24 ns (fast) | R1, `scripts/clock_report.py` |
 | Scan | full, 8 chains | 8 chains shift clean (9,691 flops) | R1, `scripts/scan_shift_sim.py` |
