@@ -37,7 +37,7 @@ TOOL_VERSIONS = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/n
 SDC_FILES     = constraints/impl.sdc constraints/pusch.sdc /opt/signoff/sdc.tcl
 SETUP_FILES   = flow/config.mk flow/sources.py
 
-NETLIST_INPUTS   = $(RTL_FILES) $(SETUP_FILES) flow/synth.mk
+NETLIST_INPUTS   = $(RTL_FILES) $(SETUP_FILES) flow/synth.mk flow/keep_register_names.tcl
 SYNTH_INPUTS     = $(STAMPS)/netlist.done $(SDC_FILES)
 FLOORPLAN_INPUTS = $(STAMPS)/synth.done flow/floorplan.mk flow/setup.tcl flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl \
@@ -46,20 +46,23 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl 
                    flow/spares.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = $(STAMPS)/place.done
 CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_macros.tcl flow/clock.tcl $(SDC_FILES)
-ROUTE_INPUTS     = $(STAMPS)/cts.done flow/route.mk flow/antennas.tcl flow/decap.tcl \
-                   flow/route_antennas.tcl
-FINAL_INPUTS     = $(STAMPS)/route.done
+ROUTE_INPUTS     = $(STAMPS)/cts.done flow/route.mk flow/antennas.tcl flow/decap.tcl
+ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl
+FINAL_INPUTS     = $(STAMPS)/eco.done
+FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan place cts route final
+.PHONY: FORCE synth floorplan place cts route eco final fill
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
+fill:      $(STAMPS)/fill.done
 
 # A stage's rule runs the ORFS steps in order, then records the key it ran
 # from, which the next stage's key includes.
@@ -91,8 +94,22 @@ $(eval $(call stage,cts,CTS,$(RESULTS)/4_cts.odb,\
     do-4_1_cts do-4_cts))
 $(eval $(call stage,route,ROUTE,$(RESULTS)/5_route.odb,\
     do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,final,FINAL,$(RESULTS)/6_final.gds,\
-    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$(eval $(call stage,eco,ECO,$(RESULTS)/6_1_fill.odb,\
+    run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call stage,final,FINAL,$(RESULTS)/6_1_merged.gds,\
+    do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+# Metal fill goes into the stream, on the filler datatypes, so the database
+# and its extraction stay as routed.
+$(STAMPS)/fill.key: $(STAMPS)/final.done FORCE
+	@$(STAMP) $@ $(FILL_INPUTS) --text "$(TOOL_VERSIONS)" --output $(RESULTS)/6_final.gds
+
+$(STAMPS)/fill.done: $(STAMPS)/fill.key
+	@echo "== fill"
+	@start=$$(date +%s) && \
+	$(PYTHON_EXE) scripts/metal_fill.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds && \
+	echo "fill $$(( $$(date +%s) - start )) s" >> build/stage_times.txt
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -117,9 +134,9 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 CLOCK_LEAD    := --min-lead-slow 0.80 --min-lead-fast 0.35
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/fill.done
 	status=0; \
-	signoff run signoff/pusch.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/pusch.toml -j $(NUM_CORES) --record || status=1; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only power --out build/signoff/pass_power \
 	    -D power_from=da_pass_start_ns -D power_to=da_pass_end_ns || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --results $(RESULTS) --final || status=1; \

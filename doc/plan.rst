@@ -457,18 +457,16 @@ V(pi(k)) in an interleaved one) in bits 63:56.
 The core is twice as wide as it is tall and sized for 52% utilization at the
 first floorplan, with flip-flops counted as their scan twins. Its width
 follows from that area, since the north macro row alone (2,682 um) would
-leave a core of only 1.6 to 1. The outline is fixed at RTL freeze (section
-10.5). Until then it follows the synthesized area, and the table below gives
-the outline of the current RTL and that of the routed run R1.
+leave a core of only 1.6 to 1. The outline was fixed at RTL freeze (section
+10.5) and is given to the flow as ``PUSCH_CORE_SIZE``. The table below gives
+the frozen outline.
 
-============== ======================= ======================= ============
-Item           Current RTL (um)        Run R1 (um)             Area (mm2)
-============== ======================= ======================= ============
-Core           2,970.24 x 1,485.54     2,953.44 x 1,477.98     4.412
-Die            3,000.96 x 1,515.78     2,984.16 x 1,508.22     4.549
-============== ======================= ======================= ============
-
-The area column belongs to the current RTL.
+============== ======================= ============
+Item           Size (um)               Area (mm2)
+============== ======================= ============
+Core           2,970.24 x 1,485.54     4.412
+Die            3,000.96 x 1,515.78     4.549
+============== ======================= ============
 
 10.2 Macros and pins
 --------------------
@@ -521,9 +519,10 @@ to the Liberty limits that sign-off checks.
 10.5 RTL freeze
 ---------------
 
-RTL freeze is declared in the README together with its commit. After the
-freeze, an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit 7316bdc, the last commit that changed ``rtl/``.
+The frozen outline of section 10.1 is the one that 52% utilization gave for
+that RTL. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
 
 11. Limitations
 ===============

@@ -2,11 +2,11 @@
 # floorplan.mk
 # Outline, macros, pins, rows and grid
 # ==============================================================================
-# outline.tcl sets DIE_AREA and CORE_AREA from the synthesized area before the
-# floorplan is initialized. PUSCH_CORE_SIZE, width and height in um, freezes
-# the core once the outline is fixed at RTL freeze.
+# outline.tcl sets DIE_AREA and CORE_AREA before the floorplan is initialized.
+# The core, width and height in um, was frozen with the RTL. Left empty,
+# PUSCH_CORE_SIZE gives way to a core sized from the synthesized area.
 export PUSCH_UTILIZATION   = 0.52
-export PUSCH_CORE_SIZE    ?=
+export PUSCH_CORE_SIZE    ?= 2970.24 1485.54
 
 export PRE_FLOORPLAN_TCL   = flow/outline.tcl
 export MAKE_TRACKS         = flow/tracks.tcl

@@ -19,10 +19,11 @@ lassign [pusch::core_box] core_x0 core_y0 core_x1 core_y1
 # Candidate points lie on a triangular grid of pitch 225 um, and a point in a
 # macro or its halo moves out past the nearest edge, far enough for a group of
 # two rows and 40 um to stand clear of it. Groups then go to
-# the fewest candidates that bring every cell within 140 um of one, which
-# leaves 10 um of the 150 um limit for legalization. Cells are counted in
+# the fewest candidates that bring every cell within 130 um of one. That
+# leaves 20 um of the 150 um limit for legalization and the repairs after
+# it, which moved the farthest cell 8 um in run R1. Cells are counted in
 # 20 um bins to keep this quick.
-set reach  140.0
+set reach  130.0
 set pitch  225.0
 set bin    20.0
 set rise   [expr {$pitch * sqrt(3.0) / 2.0}]
