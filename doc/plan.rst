@@ -458,7 +458,7 @@ The core is twice as wide as it is tall and sized for 52% utilization at the
 first floorplan, with flip-flops counted as their scan twins. Its width
 follows from that area, since the north macro row alone (2,682 um) would
 leave a core of only 1.6 to 1. The outline was fixed at RTL freeze (section
-10.5) and is given to the flow as ``PUSCH_CORE_SIZE``. The table below gives
+10.6) and is given to the flow as ``PUSCH_CORE_SIZE``. The table below gives
 the frozen outline.
 
 ============== ======================= ============
@@ -516,7 +516,22 @@ Fast     0.60             0.15                   0.35 ns
 The constraints set no slew limit on clock paths, so clock-pin slew is held
 to the Liberty limits that sign-off checks.
 
-10.5 RTL freeze
+10.5 Repair after routing and metal fill
+----------------------------------------
+
+Timing is repaired twice, after the clock tree on placement parasitics and
+after detailed routing on extracted ones. The second repair
+(``flow/eco.tcl``) reads the routed database, extracts it with the kit's
+nominal rules and times it with the capacitance scaled by 1.12 at the slow
+corner and by 0.88 at the fast corner, as sign-off does. It fixes slew,
+capacitance and fanout, then setup with a margin of 0.05 ns and hold with a
+margin of 0.03 ns. The incremental global route brings the guides up to date,
+every signal net is routed again from them, and up to three antenna rounds
+follow. Metal fill is added to the stream on the filler datatypes of Metal2
+to Metal5 and TopMetal1 (``scripts/metal_fill.py``), so the database and its
+extraction stay as routed. TopMetal2 stays empty.
+
+10.6 RTL freeze
 ---------------
 
 The RTL was frozen at commit 7316bdc, the last commit that changed ``rtl/``.

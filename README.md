@@ -20,9 +20,13 @@ in the east half. Decap and fill cover every free row site.
 The design is not signed off. Run R1 took the full design through clock
 tree, routing, fill and GDS, and `signoff run signoff/pusch.toml` ran on it
 in full, in both modes (`func`, `shift`). Every check that failed, and every
-own check that failed, is listed with its figure in `signoff/pending`. RTL
-freeze has not been declared: the RTL changed after R1 to shorten the paths
-that missed setup, and the freeze waits for a run of that RTL.
+own check that failed, is listed with its figure in `signoff/pending`. The
+RTL is frozen at commit 7316bdc, the last commit that changed `rtl/`, with a
+core of 2,970.24 x 1,485.54 um (4.412 mm2) and a die of 3,000.96 x 1,515.78 um
+(4.549 mm2), the outline that 52% utilization gave for that RTL. The flow
+takes the core from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test.
 
 Layout figures come from run R1, built from commit f67d10d with the clock
 hook of commit 1b089bb. Bench figures come from commit 7316bdc (the current
@@ -80,7 +84,7 @@ and pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | Model tests, sign-off lock to mutants, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
-| `make place`, `make cts`, `make route`, `make final` | Flow stages, each redone when its inputs' content changes |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
 | `make signoff` | Full sign-off run, the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density), then the layout picture |
 | `make scan-sim`, `make reset-sim`, `make clock-report` | One own check at a time |
 | `python3 model/gen_cases.py` | Writes the bench cases |
