@@ -128,7 +128,9 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
+# Extraction drops the router's patch wires (minimum-area patches), so the
+# database is written before it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 read_extracted $objects/eco_final
 report_state "after ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
