@@ -10,7 +10,7 @@ Every run below used the full RTL with all twelve macros at 8.138 ns. Timing
 is at the slow corner (1.08 V, 125 C) with 250 ps uncertainty and 5% derates,
 worst of all endpoints. Runs P1 to P6 used ideal clocks and parasitics
 estimated from placement by OpenSTA (``estimate_parasitics -placement``).
-R1 gives the sign-off figures, with propagated clocks and parasitics
+R1 and R2 give the sign-off figures, with propagated clocks and parasitics
 extracted from the routed layout. Hold is the worst of the slow, typical and
 fast corners, and DRC counts the router's own check.
 
@@ -24,10 +24,11 @@ P4   lane select copies, 2:1 outline   detail place     -0.47     -16.05    --  
 P5   smaller lane and DFT              detail place     -1.13     -18.32    --     --         --    2954 x 1478, 1.07 mm2
 P6   unmerged selects, owner flags     global place     -0.10     -0.52     --     --         --    2953 x 1478, 1.20 mm2
 R1   as P6                             GDS              -1.61     -193.5    -0.065 0          0     2953 x 1478, 1.36 mm2
+R2   frozen RTL, names kept, ECO, fill GDS              -0.73     -4.42     -0.368 0          0     2970 x 1486, 1.38 mm2
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
 project's path listing on the saved database. The records in
-``placement.rst`` give the causes and fixes up to P6, and ``route.rst``
-gives run R1. Cell area is the standard-cell area after placement (P1 to P6)
-or after routing, before decap and fill (R1).
+``placement.rst`` give the causes and fixes up to P6, ``route.rst``
+gives run R1 and ``r2.rst`` run R2. Cell area is the standard-cell area after placement (P1 to P6)
+or after routing, before decap and fill (R1, R2).

@@ -8,19 +8,23 @@ decoder. When the CRC fails it re-encodes the decoded block and estimates
 again from it, for up to three passes. It holds twelve SRAM macros and two
 element lanes.
 
-![Routed design (run R1)](runs/pusch_final.png)
+![Routed design (run R2)](runs/pusch_final.png)
 
-The picture is the routed and filled database of run R1 (`runs/route.rst`):
-the sample and reference memories along the north edge, sample and LLR
-memories along the south edge, and the decoder's four memories as an island
-in the east half. Decap and fill cover every free row site.
+The picture is the routed database of run R2 (`runs/r2.rst`): the sample
+and reference memories along the north edge, sample and LLR memories along
+the south edge, and the decoder's four memories as an island in the east
+half. Decap and fill cells cover every free row site. The metal fill lives
+only in the stream.
 
 ## Status
 
-The design is not signed off. Run R1 took the full design through clock
-tree, routing, fill and GDS, and `signoff run signoff/pusch.toml` ran on it
-in full, in both modes (`func`, `shift`). Every check that failed, and every
-own check that failed, is listed with its figure in `signoff/pending`. The
+The design is not signed off. Run R2 is the first run of the frozen RTL:
+`make signoff` rebuilt it in a fresh clone through synthesis, the clock
+tree, routing, the repair stage on extracted parasitics, metal fill and
+GDS, and ran `signoff run signoff/pusch.toml` in full, in both modes
+(`func`, `shift`), with the project's own checks after it. The verdict was
+SIGNOFF FAIL, with 23 checks passed. Every check that failed, and every own
+check that failed, is listed with its figure in `signoff/pending`. The
 RTL is frozen at commit 7316bdc, the last commit that changed `rtl/`, with a
 core of 2,970.24 x 1,485.54 um (4.412 mm2) and a die of 3,000.96 x 1,515.78 um
 (4.549 mm2), the outline that 52% utilization gave for that RTL. The flow
@@ -28,33 +32,35 @@ takes the core from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`. After the
 freeze, an RTL change needs a reason from a report, a review or a failing
 test.
 
-Layout figures come from run R1, built from commit f67d10d with the clock
-hook of commit 1b089bb. Bench figures come from commit 7316bdc (the current
-RTL). The following table compares the targets with the measured results.
+Figures come from run R2 (`runs/r2.rst`), built from commit 865f930. The
+repair stage has changed since (commit 88024aa) and has not been through
+sign-off again. The following table compares the targets with the measured
+results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.138 ns, slack at least 0 | -1.612 ns at the slow corner, 414 endpoints | R1, `slack` |
-| Hold | slack at least 0 | -0.065 ns (fast), -0.033 ns (typical) | R1, `slack` |
-| Slew, capacitance | Liberty and SDC limits | 51 slew and 28 capacitance misses | R1, `electrical` |
-| Clock slew | 150 ps | 228.7 ps at one pin (typical) | R1, `clocks` |
-| Status word latency | 48,000 cycles | 40,075 cycles (workload, three passes) | `signoff --only bench` at 7316bdc |
+| Core clock, setup | 8.138 ns, slack at least 0 | -0.732 ns at the slow corner, 15 endpoints | R2, `slack` |
+| Hold | slack at least 0 | -0.293 ns (func), -0.368 ns (shift), three scan data inputs | R2, `slack` |
+| Slew, capacitance | Liberty and SDC limits | 71 slew and 21 capacitance misses | R2, `electrical` |
+| Clock slew | 150 ps | 255.1 ps at five spare flip-flops (typical) | R2, `clocks` |
+| Status word latency | 48,000 cycles | 40,075 cycles (workload, three passes) | R2, `bench` |
 | Decoder-aided pass | about 15,000 cycles | 14,308 cycles | same |
-| Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists | R1, `bench`, `gatesim` |
-| Coverage, mutants | 90%; 85% and 70% | pass, pass | R1; `signoff --only coverage,mutants` at 7316bdc |
-| Equivalence | final netlist equal to synthesis | pass | R1, `equiv` |
-| Netlist against RTL | equal | 966 registers not shown equal | R1, `rtl` |
-| Routing, antenna, LVS, grid | clean | pass | R1 |
-| DRC | clean | 89 density markers (no metal fill yet; TopMetal2 is the chip's), no other marker | R1, `drc` |
-| Static IR drop | 1.6% at the measured power | VDD 1.10%, VSS 0.92% | R1, `ir` |
-| Power | reported | 98.5 mW in the decoder-aided sweep, 91.5 mW over the whole pass | R1, `power` |
-| Current density | 56% of the DC limit at the measured power | 70% on Metal1 near (880, 272) um; other layers at most 28% | R1, `scripts/current_density.py` |
-| Macro clock lead | 0.80 ns slow, 0.35 ns fast | ten macros 0.83 to 1.19 ns; LLR macros 0.55 ns (slow), 0.24 ns (fast) | R1, `scripts/clock_report.py` |
-| Scan | full, 8 chains | 8 chains shift clean (9,691 flops) | R1, `scripts/scan_shift_sim.py` |
-| Reset | no control output unknown | pass | R1, `scripts/reset_sim.py` |
-| Outline | about 2:1 at 52% | core 2,953.44 x 1,477.98 um (2.00:1), die 2,984.16 x 1,508.22 um; the current RTL gives a core of 2,970.24 x 1,485.54 um | R1, `scripts/check_floorplan.py`; CI |
-| Spares | about 1%, 150 um | 807 cells (0.97%), farthest cell 151 um after routing | R1, same |
-| Size | about 32,000 instances (ceiling 96,000 logic cells) | 60,038 logic cells at R1 | R1, `size` |
+| Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists | R2, `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 90.0% | R2, `coverage`, `mutants` |
+| Equivalence | final netlist equal to synthesis | pass | R2, `equiv` |
+| Netlist against RTL | equal | 12 registers and 384 macro inputs not shown equal, all behind 399 constant registers | R2, `rtl` |
+| Routing | clean | 19,440 minimum-area and 10 spacing markers (patch wires lost in the repair stage) | R2, `routing` |
+| Antenna, LVS, grid | clean | pass | R2 |
+| DRC | clean | TM2.c (TopMetal2 is the chip's), minimum-area and 5 spacing markers as under routing | R2, `drc` |
+| Static IR drop | 1.6% at the measured power | VDD 1.09%, VSS 0.97% | R2, `ir` |
+| Power | reported | 101.2 mW in the decoder-aided sweep, 94.6 mW over the whole pass | R2, `power` |
+| Current density | 56% of the DC limit at the measured power | 153% on Metal1 cell pins near (850, 325) um; Metal5 57.2% | R2, `scripts/current_density.py` |
+| Macro clock lead | 0.80 ns slow, 0.35 ns fast | nine macros 0.83 to 1.20 ns; LLR 0.53 and 0.59 ns, reference1 0.75 ns (slow) | R2, `scripts/clock_report.py` |
+| Scan | full, 8 chains | 8 chains shift clean (9,966 flops) | R2, `scripts/scan_shift_sim.py` |
+| Reset | no control output unknown | pass | R2, `scripts/reset_sim.py` |
+| Outline | about 2:1 at 52% | core 2,970.24 x 1,485.54 um (2.00:1), die 3,000.96 x 1,515.78 um | R2, `scripts/check_floorplan.py` |
+| Spares | about 1%, 150 um | 870 cells (1.03%), farthest cell 139 um | R2, same |
+| Size | about 32,000 instances (ceiling 96,000 logic cells) | 61,726 logic cells | R2, `size` |
 
 The constraints set no slew limit on clock paths, so no clock-pin slew
 script runs. The design is about twice the planned size (`runs/lanes.rst`).
