@@ -205,8 +205,9 @@ Script                      Result  Figures
 ===========
 
 The repair stage has not been run a second time on its own rerouted
-database, and the hold misses of scan inputs are not mended. The cells behind
-the Metal1 current density near (850, 325) um and the branch that drives the
-five spare flip-flops' slow clock pins are not traced. The 399 constant
+database, and the hold misses of scan inputs are not mended. The Metal1 current density near (850, 325) um lies on a row boundary between
+two hold buffers and decap cells, and its cause is not traced. The worst of
+the five spare flip-flops with slow clock pins hangs on a leaf buffer about
+500 um away. The 399 constant
 registers stay in the RTL. The coupling of the metal fill is not in the
 extracted parasitics.
