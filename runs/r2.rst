@@ -167,9 +167,16 @@ first flops of chains 1 and 2 (-0.368 and -0.340 ns, shift mode only), and
 The minimum-area markers have one cause. ``flow/eco.tcl`` extracted the
 parasitics for its last report before it wrote the database, and the
 extraction drops the router's patch wires (sign-off's note: "no wire has a
-patch"). The stage now writes first (commit 88024aa), and that change has not
-yet been through sign-off. The ten spacing markers lie on two nets
-(``_099928_`` and ``sample_store.bank_rdata[227]``) and are not traced yet.
+patch"). The stage now writes first (commit 88024aa). The ten spacing markers lay on
+two nets (``_099928_`` and ``sample_store.bank_rdata[227]``).
+
+A rerun of the stages from the repair on (run R3) started from R2's routed
+database in another clone at 88024aa, with ``make signoff NUM_CORES=10``.
+Its repair stage gave the same slack as R2's. Sign-off's ``routing`` check
+passed on it (6 of 6 items, no minimum-area or spacing marker), and
+``slack``, ``electrical``, ``clocks`` and ``rtl`` gave R2's figures. The run
+was still in its DRC check when this record was written, so R3 has no
+verdict and R2 stays the run of record.
 
 The checks that passed include ``bench`` (16 of 16), ``gatesim`` (24 of 24 on
 both netlists), ``coverage`` (lines 96.3%, branches 92.7%), ``mutants``

@@ -33,8 +33,9 @@ freeze, an RTL change needs a reason from a report, a review or a failing
 test.
 
 Figures come from run R2 (`runs/r2.rst`), built from commit 865f930. The
-repair stage has changed since (commit 88024aa) and has not been through
-sign-off again. The following table compares the targets with the measured
+repair stage now writes its database before the last extraction (commit
+88024aa). A rerun from that stage (run R3) passed the routing check and
+gave R2's slack, but had no verdict yet when these figures were written. The following table compares the targets with the measured
 results.
 
 | Target | Limit | Measured | Run |
@@ -49,7 +50,7 @@ results.
 | Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 90.0% | R2, `coverage`, `mutants` |
 | Equivalence | final netlist equal to synthesis | pass | R2, `equiv` |
 | Netlist against RTL | equal | 12 registers and 384 macro inputs not shown equal, all behind 399 constant registers | R2, `rtl` |
-| Routing | clean | 19,440 minimum-area and 10 spacing markers (patch wires lost in the repair stage) | R2, `routing` |
+| Routing | clean | 19,440 minimum-area and 10 spacing markers (patch wires lost in the repair stage); none in R3 | R2, R3, `routing` |
 | Antenna, LVS, grid | clean | pass | R2 |
 | DRC | clean | TM2.c (TopMetal2 is the chip's), minimum-area and 5 spacing markers as under routing | R2, `drc` |
 | Static IR drop | 1.6% at the measured power | VDD 1.09%, VSS 0.97% | R2, `ir` |
