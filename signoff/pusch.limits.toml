@@ -84,3 +84,10 @@ load_ff   = 10
 [[goal]]
 figure = "bench_max_status_latency_cycles"
 max    = 48000
+
+# Outline fixed at RTL freeze: die 3,000.96 x 1,515.78 um from 52% starting
+# utilization, about twice as long west to east as it is tall
+[[goal]]
+figure = "die_area_um2"
+min    = 4548000
+max    = 4549000
