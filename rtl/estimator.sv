@@ -707,11 +707,12 @@ module estimator #(
   // here, decoded into flags a cycle ahead, because the lane's own tag
   // arrived too late for the operand selects. A lane result lands two
   // cycles after its issue, so the copy matches land and land_tag.
+  // The first D term is decoded but not kept as a flag, because nothing
+  // reads it and it never changes without replace or joined changing too.
   typedef struct packed {
     logic sweep;
     logic sweep_first;
     logic joined;
-    logic joined_first;
     logic joined_round;
     logic joined_terms;
     logic joined_near;
@@ -740,17 +741,18 @@ module estimator #(
   function automatic sum_flags_t sum_flags(input logic valid, input logic [8:0] tag,
                                            input logic high_half);
     sum_flags_t flags;
+    logic       joined_first;
 
     flags.sweep        = valid && (tag[2:0] == OP_SWEEP);
     flags.sweep_first  = flags.sweep && tag[4];
     flags.joined       = valid && (tag[2:0] == OP_CROSS);
-    flags.joined_first = flags.joined && tag[4];
-    flags.joined_round = flags.joined_first && tag[8];
+    joined_first       = flags.joined && tag[4];
+    flags.joined_round = joined_first && tag[8];
     flags.joined_terms = flags.joined && tag[7];
     flags.joined_near  = flags.joined && tag[3];
     flags.turn         = valid && (tag[2:0] == OP_TURN) && (tag[3] == high_half);
     flags.turn_first   = flags.turn && tag[4];
-    flags.replace      = flags.sweep_first || flags.joined_first || flags.turn_first;
+    flags.replace      = flags.sweep_first || joined_first || flags.turn_first;
     return flags;
   endfunction
 

@@ -125,7 +125,7 @@ module ingress (
   logic [4:0]  group;
   logic        header_ok;
   logic        slots_ok;
-  logic [11:0] last_beat;
+  logic [11:2] last_beat;
 
   logic [4:0]  field_slots;
   logic [10:0] field_k;
@@ -153,7 +153,10 @@ module ingress (
       group      <= field_group;
       header_ok  <= field_header_ok;
       slots_ok   <= field_slots_ok;
-      last_beat  <= {1'b0, field_slots, 6'd0} + {3'd0, field_slots, 4'd0} + {5'd0, field_slots, 2'd0} - 12'd1;
+
+      // The last beat index 84 S - 1 always ends in binary 11, so only its
+      // upper bits (21 S - 1) are stored.
+      last_beat  <= {1'b0, field_slots, 4'd0} + {3'd0, field_slots, 2'd0} + {5'd0, field_slots} - 10'd1;
     end
   end
 
@@ -267,7 +270,7 @@ module ingress (
         PACKET_DATA: begin
           if (element_beat) begin
             beat_count <= beat_count + 12'd1;
-            if (beat_count == last_beat) begin
+            if (beat_count == {last_beat, 2'b11}) begin
               long_seen <= ~beat_last;
               if (beat_last) begin
                 packet_state <= PACKET_CHECK;

@@ -318,8 +318,13 @@ module lane (
         first_low[LOW_COLUMNS]  = 1'b0;
         second_low[LOW_COLUMNS] = 1'b0;
         low <= first_low + second_low;
-        for (int j = LOW_COLUMNS; j < WIDTH; j++) begin
+
+        // The top column holds only bit 22 of BIAS and takes no carry, so
+        // its first dot is always 1 and is not stored.
+        for (int j = LOW_COLUMNS; j < WIDTH - 1; j++) begin
           high[0][j - LOW_COLUMNS] <= reduced[j][0];
+        end
+        for (int j = LOW_COLUMNS; j < WIDTH; j++) begin
           high[1][j - LOW_COLUMNS] <= reduced[j][1];
         end
       end
@@ -327,7 +332,7 @@ module lane (
       // Stage two
       // Not reset: pipeline registers, qualified by out_valid
       always_ff @(posedge clk) begin
-        sum <= {ripple(high[0], high[1], low[LOW_COLUMNS]), low[LOW_COLUMNS-1:0]};
+        sum <= {ripple({1'b1, high[0][HIGH-2:0]}, high[1], low[LOW_COLUMNS]), low[LOW_COLUMNS-1:0]};
       end
     end
 

@@ -62,7 +62,6 @@ module llr_store (
       .we            (llr_wr_en),
       .addr          (bank_addr[0]),
       .wdata         (bank_wdata[0]),
-      .wmask         ({32{1'b1}}),
       .rdata         (bank_rdata[0]),
       .bist_ctrl     (bist_ctrl_g2),
       .bist_mismatch (bist_mismatch[0])
@@ -75,7 +74,6 @@ module llr_store (
       .we            (llr_wr_en),
       .addr          (bank_addr[1]),
       .wdata         (bank_wdata[1]),
-      .wmask         ({32{1'b1}}),
       .rdata         (bank_rdata[1]),
       .bist_ctrl     (bist_ctrl_g2),
       .bist_mismatch (bist_mismatch[1])

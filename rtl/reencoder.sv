@@ -406,7 +406,6 @@ module reencoder (
       .we            (write_valid),
       .addr          (bank_addr[0]),
       .wdata         (bank_wdata[0]),
-      .wmask         ({32{1'b1}}),
       .rdata         (bank_rdata[0]),
       .bist_ctrl     (bist_ctrl_g5),
       .bist_mismatch (bist_mismatch[0])
@@ -419,7 +418,6 @@ module reencoder (
       .we            (write_valid),
       .addr          (bank_addr[1]),
       .wdata         (bank_wdata[1]),
-      .wmask         ({32{1'b1}}),
       .rdata         (bank_rdata[1]),
       .bist_ctrl     (bist_ctrl_g5),
       .bist_mismatch (bist_mismatch[1])

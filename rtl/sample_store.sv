@@ -65,7 +65,6 @@ module sample_store #(
       .we            (bank_we[0]),
       .addr          (bank_addr[0]),
       .wdata         (bank_wdata),
-      .wmask         ({64{1'b1}}),
       .rdata         (bank_rdata[0]),
       .bist_ctrl     (bist_ctrl_g0),
       .bist_mismatch (bist_mismatch[0])
@@ -78,7 +77,6 @@ module sample_store #(
       .we            (bank_we[1]),
       .addr          (bank_addr[1]),
       .wdata         (bank_wdata),
-      .wmask         ({64{1'b1}}),
       .rdata         (bank_rdata[1]),
       .bist_ctrl     (bist_ctrl_g0),
       .bist_mismatch (bist_mismatch[1])
@@ -91,7 +89,6 @@ module sample_store #(
       .we            (bank_we[2]),
       .addr          (bank_addr[2]),
       .wdata         (bank_wdata),
-      .wmask         ({64{1'b1}}),
       .rdata         (bank_rdata[2]),
       .bist_ctrl     (bist_ctrl_g1),
       .bist_mismatch (bist_mismatch[2])
@@ -104,7 +101,6 @@ module sample_store #(
       .we            (bank_we[3]),
       .addr          (bank_addr[3]),
       .wdata         (bank_wdata),
-      .wmask         ({64{1'b1}}),
       .rdata         (bank_rdata[3]),
       .bist_ctrl     (bist_ctrl_g1),
       .bist_mismatch (bist_mismatch[3])

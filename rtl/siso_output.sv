@@ -117,16 +117,21 @@ module siso_output (
   // |Le| stays below 2048, so the modulo difference is exact.
   logic [11:0] extrinsic;
   logic [14:0] extrinsic_wide;
-  logic [14:0] partial_low_q;
+  logic [14:0] partial_low;
+  logic [14:1] partial_low_q;
   logic [14:0] partial_high_q;
   logic [12:0] posterior_q;
 
   assign extrinsic      = lambda_q[0] - lambda_q[1];
   assign extrinsic_wide = {{3{extrinsic[11]}}, extrinsic};
+  assign partial_low    = extrinsic_wide + (ext_scale[0] ? extrinsic_wide : 15'd0);
 
+  // Bit 0 of the low partial is not stored. The high partial and the
+  // rounding constant are even, so it could reach only scaled[0], which the
+  // rounding drops.
   // Not reset: qualified by valid
   always_ff @(posedge clk) begin
-    partial_low_q  <= extrinsic_wide + (ext_scale[0] ? extrinsic_wide : 15'd0);
+    partial_low_q  <= partial_low[14:1];
     partial_high_q <= (ext_scale[1] ? {extrinsic_wide[13:0], 1'b0} : 15'd0)
                     + (ext_scale[2] ? {extrinsic_wide[12:0], 2'b00} : 15'd0);
     posterior_q    <= {{5{side[2][7]}}, side[2]} + {extrinsic[11], extrinsic};
@@ -143,7 +148,7 @@ module siso_output (
   logic [12:0] magnitude;
   logic [7:0]  decision;
 
-  assign scaled      = {partial_low_q[14], partial_low_q} + {partial_high_q[14], partial_high_q} + 16'd4;
+  assign scaled      = {partial_low_q[14], partial_low_q, 1'b0} + {partial_high_q[14], partial_high_q} + 16'd4;
   assign rounded     = scaled[15:3];
   assign natural_sum = {side[3][7], side[3]} + {scaled_value[7], scaled_value};
   assign magnitude   = posterior_q[12] ? 13'd0 - posterior_q : posterior_q;

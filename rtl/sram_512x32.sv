@@ -9,7 +9,6 @@ module sram_512x32 (
     input  logic        we,
     input  logic [8:0]  addr,
     input  logic [31:0] wdata,
-    input  logic [31:0] wmask,
     output logic [31:0] rdata,
     input  logic [15:0] bist_ctrl,
     output logic        bist_mismatch
@@ -23,7 +22,6 @@ module sram_512x32 (
   logic        ren_q;
   logic [8:0]  addr_q;
   logic [31:0] din_q;
-  logic [31:0] bm_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +39,6 @@ module sram_512x32 (
   always_ff @(posedge clk) begin
     addr_q <= addr;
     din_q  <= wdata;
-    bm_q   <= wmask;
   end
 
   // -------------------------------------------------------------------------
@@ -79,6 +76,7 @@ module sram_512x32 (
   // -------------------------------------------------------------------------
   logic [31:0] dout;
 
+  // Every write is a whole word, so the bit mask is tied high
   // The BIST clock is the functional clock net, so BIST accesses are timed by the A_CLK arcs
   RM_IHPSG13_1P_512x32_c2_bm_bist macro (
       .A_CLK       (clk),
@@ -89,7 +87,7 @@ module sram_512x32 (
       .A_DIN       (din_q),
       .A_DLY       (1'b1),
       .A_DOUT      (dout),
-      .A_BM        (bm_q),
+      .A_BM        ({32{1'b1}}),
       .A_BIST_CLK  (clk),
       .A_BIST_EN   (bist_en_q),
       .A_BIST_MEN  (bist_men_q),
