@@ -16,8 +16,9 @@ source constraints/pusch.sdc
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# Their budgets belong to the 40 ns shift clock and cannot be met at the core
-# period, so the flow leaves them to shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-# The same holds for the chain outputs.
-set_false_path -to [get_ports {scan_out[*]}]
+# Their setup budgets belong to the 40 ns shift clock and cannot be met at
+# the core period, so setup is left to shift mode. Hold stays, with the
+# minimum delays of pusch.sdc, so that hold repair covers the chain heads and
+# the chain outputs.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
