@@ -39,14 +39,15 @@ SETUP_FILES   = flow/config.mk flow/sources.py
 
 NETLIST_INPUTS   = $(RTL_FILES) $(SETUP_FILES) flow/synth.mk flow/keep_register_names.tcl
 SYNTH_INPUTS     = $(STAMPS)/netlist.done $(SDC_FILES)
-FLOORPLAN_INPUTS = $(STAMPS)/synth.done flow/floorplan.mk flow/setup.tcl flow/outline.tcl flow/tracks.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.done flow/wire_rc.tcl flow/floorplan.mk flow/setup.tcl flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl \
                    flow/rows.tcl flow/pdn.tcl flow/taps.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl \
                    flow/spares.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = $(STAMPS)/place.done
-CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_macros.tcl flow/clock.tcl $(SDC_FILES)
-ROUTE_INPUTS     = $(STAMPS)/cts.done flow/route.mk flow/antennas.tcl flow/decap.tcl
+CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl $(SDC_FILES)
+GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl
 FINAL_INPUTS     = $(STAMPS)/eco.done
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
@@ -54,11 +55,12 @@ FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan place cts route eco final fill
+.PHONY: FORCE synth floorplan place cts grt-repair route eco final fill
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt-repair: $(STAMPS)/grt_repair.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
@@ -92,6 +94,10 @@ $(eval $(call stage,detail,DETAIL,$(RESULTS)/3_place.odb,\
     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,CTS,$(RESULTS)/4_cts.odb,\
     do-4_1_cts do-4_cts))
+# The repair on global-route parasitics writes the repaired placement back as
+# 4_cts.odb, which the route stage routes afresh.
+$(eval $(call stage,grt_repair,GRT_REPAIR,$(RESULTS)/4_2_grt_repair.odb,\
+    run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair))
 $(eval $(call stage,route,ROUTE,$(RESULTS)/5_route.odb,\
     do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,ECO,$(RESULTS)/6_1_fill.odb,\

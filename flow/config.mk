@@ -44,6 +44,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Estimates before extraction use wire RC fitted to a routed run's extraction
+# (runs/rc_calibration.rst) in place of the platform's.
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
