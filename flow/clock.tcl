@@ -6,48 +6,159 @@
 # ------------------------------------------------------------------------------
 # Macro clock lead
 # ------------------------------------------------------------------------------
-# Each macro's clock pins go back on the gated net that clock_macros.tcl took
-# them from, which is now the root of that gate's register branch, through a
-# buffer at the gate. The macro then sees the clock ahead of the registers by
-# the depth of their branch.
+# A gated macro gets a clone of its clock gate beside it, clocked from the
+# trunk two buffer levels above the gate through one buffer, so that it sees
+# the clock ahead of its wrapper registers by those levels and the gate's own
+# branch. The clone has the gate's enable and test enable. An ungated macro
+# hangs on its net through one buffer at the macro.
 set block [ord::get_db_block]
-set macro_buffer 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_master   [[ord::get_db] findMaster sg13g2_slgcp_1]
+set lead_levels   2
+set macro_index   0
+
+proc pusch::centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
+  set macro_inst [$block findInst $macro]
+  set pins {}
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin net_name
     if {$inst_name eq $macro} {
       set net [$block findNet $net_name]
+      lappend pins [$macro_inst findITerm $pin]
     }
   }
+  set pin_location [pusch::centre [[lindex $pins 0] getBBox]]
 
-  # The buffer stands at the clock gate, or at the macro on an ungated clock
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set location [[$driver getInst] getLocation]
-  } else {
-    set location [[$block findInst $macro] getLocation]
-  }
-
-  # insert_buffer stops on the parasitics that the tree step left (EST-0104),
-  # so the buffer is made in the database.
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$macro_buffer]
-  set branch [odb::dbNet_create $block macro_clock_$macro_buffer]
+  set branch [odb::dbNet_create $block macro_clock_$macro_index]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin
-    if {$inst_name eq $macro} {
-      [[$block findInst $inst_name] findITerm $pin] connect $branch
-    }
+  foreach iterm $pins {
+    $iterm connect $branch
   }
-  $buffer setLocation {*}$location
+
+  set driver [$net getFirstOutput]
+  set gate "NULL"
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gate [$driver getInst]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$macro_index]
+  if {$gate eq "NULL"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}$pin_location
+  } else {
+    set tap [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < $lead_levels} {incr level} {
+      set tap_driver [$tap getFirstOutput]
+      if {$tap_driver eq "NULL" || ![string match *buf* [[[$tap_driver getInst] getMaster] getName]]} {
+        break
+      }
+      set tap [[[$tap_driver getInst] findITerm A] getNet]
+    }
+    set tap_net [odb::dbNet_create $block macro_clock_tap_$macro_index]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $tap_net
+    set tap_driver [$tap getFirstOutput]
+    if {$tap_driver ne "NULL"} {
+      $buffer setLocation {*}[[$tap_driver getInst] getLocation]
+    } else {
+      $buffer setLocation {*}$pin_location
+    }
+
+    set clone [odb::dbInst_create $block $gate_master macro_clock_gate_$macro_index]
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $tap_net
+    [$clone findITerm GCLK] connect $branch
+    $clone setLocation {*}$pin_location
+    $clone setPlacementStatus PLACED
+    puts "Macro $macro: clock gate clone from [$tap getName], $level levels above [$gate getName]"
+  }
   $buffer setPlacementStatus PLACED
-  incr macro_buffer
+  incr macro_index
 }
 global_connect
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops
+# ------------------------------------------------------------------------------
+# Each spare goes on the nearest leaf of its own clock's ungated branch that
+# still has room under the fanout limit of 8.
+proc pusch::branch_port {net} {
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match *buf* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads >= 8} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match *buf* $master] || [string match *slgcp* $master])} {
+            set leaf 0
+        }
+    }
+    if {!$leaf} continue
+    set port [pusch::branch_port $net]
+    if {$port eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $port $x $y $loads]
+}
+
+foreach entry $::spare_clock_pins {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set port [[lindex [[$block findNet $net_name] getBTerms] 0] getName]
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance Inf
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_port lx ly loads
+        if {$leaf_port eq $port && $loads < 8} {
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 902 "No clock leaf with room for $inst_name."
+    }
+    lassign [lindex $leaves $best] net leaf_port lx ly loads
+    [$inst findITerm CLK] connect $net
+    lset leaves $best 4 [incr loads]
+}
+puts "Spare flip-flops hung on clock leaves: [llength $::spare_clock_pins]"
 
 estimate_parasitics -placement
 repair_clock_nets
