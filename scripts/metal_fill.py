@@ -39,14 +39,18 @@ def along(direction):
     return [(height, width) for width, height in BARS]
 
 
+# Fill keeps more than the rule's 0.42 um from drawn metal where the density
+# rules allow it (0.6 um on Metal2 and Metal3, 1.0 um above), to keep its
+# coupling to signal wires small.
+#
 # name, GDS layer, preferred direction, space to drawn metal, space between
 # fill shapes, space to TRANS, fill sizes (width, height), minimum and maximum
 # global density, minimum and maximum window density
 LAYERS = [
-    ("Metal2",    10,  "vertical",   0.42, 0.42, 1.0, along("vertical"),   0.35, 0.60, 0.25, 0.75),
-    ("Metal3",    30,  "horizontal", 0.42, 0.42, 1.0, along("horizontal"), 0.35, 0.60, 0.25, 0.75),
-    ("Metal4",    50,  "vertical",   0.42, 0.42, 1.0, along("vertical"),   0.35, 0.60, 0.25, 0.75),
-    ("Metal5",    67,  "horizontal", 0.42, 0.42, 1.0, along("horizontal"), 0.35, 0.60, 0.25, 0.75),
+    ("Metal2",    10,  "vertical",   0.60, 0.42, 1.0, along("vertical"),   0.35, 0.60, 0.25, 0.75),
+    ("Metal3",    30,  "horizontal", 0.60, 0.42, 1.0, along("horizontal"), 0.35, 0.60, 0.25, 0.75),
+    ("Metal4",    50,  "vertical",   1.00, 0.42, 1.0, along("vertical"),   0.35, 0.60, 0.25, 0.75),
+    ("Metal5",    67,  "horizontal", 1.00, 0.42, 1.0, along("horizontal"), 0.35, 0.60, 0.25, 0.75),
     ("TopMetal1", 126, None,         3.05, 3.05, 4.9, [(5.0, 10.0)],        0.25, 0.70, None, None),
 ]
 
