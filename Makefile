@@ -155,6 +155,7 @@ signoff: $(STAMPS)/fill.done
 	$(PYTHON) scripts/current_density.py --ir-dir build/signoff/pusch/ir --odb $(RESULTS)/6_final.odb \
 	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density || status=1; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/pusch_final.png || status=1; \
+	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.odb runs/pusch_units.png || status=1; \
 	exit $$status
 
 .PHONY: scan-sim reset-sim clock-report
@@ -184,3 +185,8 @@ ci:
 
 clean:
 	rm -rf $(WORK) $(STAMPS) build/stage_times.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+include flow/views.mk
