@@ -137,7 +137,8 @@ power-sources: $(STAMPS)/floorplan.done
 # The pass power run measures the whole decoder-aided pass beside the
 # estimation sweep that the main run judges.
 FINAL_NETLIST := $(RESULTS)/6_final.v
-CLOCK_LEAD    := --min-lead-slow 0.80 --min-lead-fast 0.35
+CLOCK_LIMITS  := --min-lead-slow 0.80 --min-lead-fast 0.35 --max-skew-slow 0.35 --max-skew-fast 0.20 \
+               --max-insertion-slow 2.20 --max-insertion-fast 1.20
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff: $(STAMPS)/fill.done
@@ -151,7 +152,7 @@ signoff: $(STAMPS)/fill.done
 	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc \
 	    --spef-slow build/signoff/pusch/parasitics/slow_1p08V_125C.spef \
 	    --spef-fast build/signoff/pusch/parasitics/fast_1p32V_m40C.spef \
-	    $(CLOCK_LEAD) --out build/clock_report/final || status=1; \
+	    $(CLOCK_LIMITS) --out build/clock_report/final || status=1; \
 	$(PYTHON) scripts/current_density.py --ir-dir build/signoff/pusch/ir --odb $(RESULTS)/6_final.odb \
 	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density || status=1; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/pusch_final.png || status=1; \
@@ -168,7 +169,7 @@ reset-sim: $(STAMPS)/final.done
 
 clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(RESULTS)/4_cts.sdc \
-	    $(CLOCK_LEAD) --out build/clock_report/cts
+	    $(CLOCK_LIMITS) --out build/clock_report/cts
 
 # Every part runs even after one fails, so that a landing sees all its faults.
 ci:

@@ -7,14 +7,14 @@
 # Macro clock lead
 # ------------------------------------------------------------------------------
 # A gated macro gets a clone of its clock gate beside it, clocked from the
-# trunk two buffer levels above the gate through one buffer, so that it sees
+# trunk three buffer levels above the gate through one buffer, so that it sees
 # the clock ahead of its wrapper registers by those levels and the gate's own
 # branch. The clone has the gate's enable and test enable. An ungated macro
 # hangs on its net through one buffer at the macro.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master   [[ord::get_db] findMaster sg13g2_slgcp_1]
-set lead_levels   2
+set lead_levels   3
 set macro_index   0
 
 proc pusch::centre {box} {
@@ -84,81 +84,6 @@ foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
   incr macro_index
 }
 global_connect
-
-# ------------------------------------------------------------------------------
-# Spare flip-flops
-# ------------------------------------------------------------------------------
-# Each spare goes on the nearest leaf of its own clock's ungated branch that
-# still has room under the fanout limit of 8.
-proc pusch::branch_port {net} {
-    while {$net ne "NULL"} {
-        set ports [$net getBTerms]
-        if {[llength $ports]} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![string match *buf* [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads >= 8} continue
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ([string match *buf* $master] || [string match *slgcp* $master])} {
-            set leaf 0
-        }
-    }
-    if {!$leaf} continue
-    set port [pusch::branch_port $net]
-    if {$port eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $port $x $y $loads]
-}
-
-foreach entry $::spare_clock_pins {
-    lassign $entry inst_name net_name
-    set inst [$block findInst $inst_name]
-    set port [[lindex [[$block findNet $net_name] getBTerms] 0] getName]
-    lassign [$inst getLocation] x y
-    set best -1
-    set best_distance Inf
-    set index 0
-    foreach leaf $leaves {
-        lassign $leaf net leaf_port lx ly loads
-        if {$leaf_port eq $port && $loads < 8} {
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-        }
-        incr index
-    }
-    if {$best < 0} {
-        utl::error FLW 902 "No clock leaf with room for $inst_name."
-    }
-    lassign [lindex $leaves $best] net leaf_port lx ly loads
-    [$inst findITerm CLK] connect $net
-    lset leaves $best 4 [incr loads]
-}
-puts "Spare flip-flops hung on clock leaves: [llength $::spare_clock_pins]"
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -157,16 +157,37 @@ puts "Macro clock pins off the tree: [llength $::macro_clock_pins]"
 # Spare flip-flops
 # ------------------------------------------------------------------------------
 # The tree builder clustered lone spare flip-flops with registers hundreds of
-# micrometres away, which broke the clock slew limit at them. They are built
-# out of the tree and hung on the nearest leaf afterwards (clock.tcl).
-set ::spare_clock_pins {}
+# micrometres away, which broke the clock slew limit at them. Each clock's
+# spares move to a net of their own behind one buffer, so that they form
+# their own clusters and the builder balances that subtree like a gated one.
+set spare_master [[ord::get_db] findMaster sg13g2_buf_8]
+set spare_nets {}
 
 foreach inst [$block getInsts] {
     if {![string match spare_*_flop* [$inst getName]]} continue
     set iterm [$inst findITerm CLK]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::spare_clock_pins [list [$inst getName] [$net getName]]
-    $iterm disconnect
+    dict lappend spare_nets [$net getName] $iterm
 }
-puts "Spare flip-flops off the tree: [llength $::spare_clock_pins]"
+
+dict for {net_name iterms} $spare_nets {
+    set buffer [odb::dbInst_create $block $spare_master spare_clock_buffer_$net_name]
+    set spare_net [odb::dbNet_create $block spare_clock_$net_name]
+    $spare_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $spare_net
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        $iterm connect $spare_net
+        lassign [pusch::sink_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Spare flip-flops on $net_name: [llength $iterms], on their own net behind one buffer"
+}

@@ -153,7 +153,7 @@ def spread(values):
     }
 
 
-def judge_corner(corner, data, minimum):
+def judge_corner(corner, data, minimum, max_skew, max_insertion):
     problems = []
     sinks = data["sinks"]
 
@@ -173,6 +173,12 @@ def judge_corner(corner, data, minimum):
             branches.setdefault(sink["branch"], []).append(sink["arrival"])
         clocks[clock] = spread([sink["arrival"] for sink in registers])
         clocks[clock]["branches"] = {head: spread(values) for head, values in sorted(branches.items())}
+        if clocks[clock]["skew"] > max_skew:
+            problems.append(f"{corner}: {clock} register skew {clocks[clock]['skew']:.3f} ns, "
+                            f"over {max_skew:.3f} ns")
+        if clocks[clock]["max"] > max_insertion:
+            problems.append(f"{corner}: {clock} insertion delay {clocks[clock]['max']:.3f} ns, "
+                            f"over {max_insertion:.3f} ns")
 
     macros = {}
     for name, macro in sorted(data["macros"].items()):
@@ -217,6 +223,8 @@ def judge_corner(corner, data, minimum):
     return {
         "parasitics": data["parasitics"],
         "minimum_lead_ns": minimum,
+        "maximum_skew_ns": max_skew,
+        "maximum_insertion_ns": max_insertion,
         "clocks": clocks,
         "macros": macros,
         "unclocked": unclocked,
@@ -275,6 +283,10 @@ def main():
     parser.add_argument("--spef-fast")
     parser.add_argument("--min-lead-slow", type=float, default=0.6, help="ns")
     parser.add_argument("--min-lead-fast", type=float, default=0.25, help="ns")
+    parser.add_argument("--max-skew-slow", type=float, required=True, help="ns, registers of one clock")
+    parser.add_argument("--max-skew-fast", type=float, required=True, help="ns, registers of one clock")
+    parser.add_argument("--max-insertion-slow", type=float, required=True, help="ns, latest register")
+    parser.add_argument("--max-insertion-fast", type=float, required=True, help="ns, latest register")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "clock_report"))
     arguments = parser.parse_args()
 
@@ -295,7 +307,9 @@ def main():
                 problems.append(str(error))
                 continue
             minimum = getattr(arguments, f"min_lead_{corner}")
-            results[corner], found = judge_corner(corner, data, minimum)
+            results[corner], found = judge_corner(corner, data, minimum,
+                                                  getattr(arguments, f"max_skew_{corner}"),
+                                                  getattr(arguments, f"max_insertion_{corner}"))
             problems.extend(found)
 
     text = table(results)
