@@ -275,12 +275,12 @@ The decoder runs 8 half-iterations h = 0 to 7, natural when h is even
 alternate. Half-iteration h reads the values that h - 1 wrote and writes to
 memory h mod 2. For step k the inputs are as follows.
 
-============= ============================================ ===================
-Half          Systematic input Ls(k)                       Parity Lp(k)
-============= ============================================ ===================
-natural       Lsys(k) + Ea(k), with Ea(k) = 0 when h = 0   Lpar1(k)
+============= ============================================= ===================
+Half          Systematic input Ls(k)                        Parity Lp(k)
+============= ============================================= ===================
+natural       Lsys(k) + Ea(k), with Ea(k) = 0 when h = 0    Lpar1(k)
 interleaved   V(pi(k)), the value that h - 1 wrote at pi(k) Lpar2(k)
-============= ============================================ ===================
+============= ============================================= ===================
 
 Ea(k) is the value that h - 1 wrote at address k. In an interleaved half
 step k refers to bit c(pi(k)).
@@ -375,11 +375,11 @@ Step  Phase          Action
 3     DEC            Eight half-iterations
 4     READ           Read-out with CRC and decision copy; on the third pass
                      it also feeds the output
-5     SEND or REENC  If the CRC passed, or this was the third pass, the
-                     status word follows (after a second read-out that feeds
-                     the output, when the pass was not the third). Otherwise
-                     the re-encoder writes the references and the next pass
-                     starts.
+5     SEND or REENC  If the CRC passed, the window is capped (section 8.3)
+                     or this was the third pass, the status word follows
+                     (after a second read-out that feeds the output, when
+                     the pass was not the third). Otherwise the re-encoder
+                     writes the references and the next pass starts.
 ===== ============== ======================================================
 
 The status word reports the CRC result of the last read-out, the passes run
@@ -388,8 +388,60 @@ and the offset of the last pass.
 8.2 Settings
 ------------
 
-The window uses the shadow copies of DMRS_PHASE, DMRS_SHIFT, LLR_SHIFT and
-EXT_SCALE taken when its descriptor was accepted.
+The window uses the shadow copies of DMRS_PHASE, DMRS_SHIFT, LLR_SHIFT,
+EXT_SCALE and CONTROL.PASS_CAP taken when its descriptor was accepted.
+Section 5.3 of ``interface.rst`` gives the cycle from which a write applies.
+
+8.3 Pass cap
+------------
+
+When CONTROL.PASS_CAP is set, a window runs the first pass only. After
+step 4 of pass 1 it takes the exit of a passing CRC, whatever the CRC says.
+A second read-out feeds the output, and the transport block words and the
+status word follow. The re-encoder and the decoder-aided passes do not run.
+A window whose CRC passes on pass 1 gives the same output with the same
+timing, capped or not. A window with a packet error runs no pass and sends
+its lone status word as before. The cap is added to the final database as a
+metal-only change, and before that change CONTROL bit 1 reads as 0 and
+ignores writes.
+
+The status word of a capped window carries the values below.
+
+========== ==============================================================
+Field      Value
+========== ==============================================================
+CRC_OK     CRC result of the pass-1 read-out, which the second read-out
+           repeats on the same decisions
+PASSES     1
+ERROR      0
+OFFSET     delta of pass 1 (section 5.2)
+SEQUENCE   As for every status word
+========== ==============================================================
+
+The latency of a capped window runs from the handshake of its last element
+to the handshake of its status word, with ``out_tready`` held high. The
+following table sums the phase counts of the cycle model
+(``model/cycles.py``) for the longest window (S = 24, K = 1,024, G = 1) at
+L = 2.
+
+============================================ ========
+Phase                                        Cycles
+============================================ ========
+Last element to the first sweep read                4
+EST, first pass                                   747
+COMB                                              801
+DEC                                             9,296
+READ with CRC and decision copy                   520
+Second read-out, feeding the output               520
+Status word                                         4
+Total                                          11,892
+============================================ ========
+
+A capped window must send its status word within 12,500 cycles. The margin
+over the model covers the overheads that the model leaves out, which came to
+247 cycles over the three passes of the workload in run R2 (40,075 measured
+against 39,828 modelled). The bound is about a quarter of the 48,000-cycle
+limit, which holds for every window, capped or not.
 
 9. Units
 ========
@@ -494,42 +546,78 @@ alone. TopMetal2 is left to the chip.
 10.4 Clock trees
 ----------------
 
-``clk`` and ``clk_reg`` each get a tree through their clock gates. The
-macros' clock pins are taken off the nets before the tree is built and hung
-back on each gate's output through one buffer after it, so every macro sees
-its clock ahead of its wrapper registers by the depth of their branch.
+``clk`` and ``clk_reg`` each get a tree through their clock gates, built by
+``flow/clock_pre.tcl`` ahead of the tree builder and by ``flow/clock.tcl``
+after it. The structure is as follows.
 
-The planned lead is 0.80 ns at the slow corner and 0.35 ns at the fast
-corner, which ``scripts/clock_report.py`` holds the layout to. It covers most
-of the macros' input hold time less the wrapper registers' clock-to-output
-time, and it also widens the read margin. The following table gives the
-figures of the address pins as timed after the clock tree. Hold buffers
-cover any input that the lead leaves short.
+* The trunk runs from the clock pin on the north edge as a balanced H-tree
+  with buffers every 250 um (``CTS_BUF_DISTANCE``), which halves the depth
+  that 100 um gave. Leaves take at most eight sinks within 50 um, because the
+  library's fanout limit of 8 binds the tree too.
+* A clock gate whose registers number more than 450 is split into clones of
+  about 300 registers, grouped by k-means on their locations, and each clone
+  is placed at the centre of its group. The trunk then reaches every group,
+  and the subtree under each clone stays local. The decoder gate gets eight
+  clones, the DFT gate four, and the re-encoder and sample gates two each.
+* Each clock's spare flip-flops sit on a net of their own behind one buffer,
+  which the builder clusters and balances like a gated branch. Hung on the
+  main tree, lone spares were clustered with registers up to 500 um away.
+* The builder balances the latencies of all branches of a clock by delay
+  buffers at the branch roots.
 
-======== ================ ====================== ==============
-Corner   Macro hold (ns)  Clock-to-output (ns)   Planned lead
-======== ================ ====================== ==============
-Slow     1.11             0.35                   0.80 ns
-Fast     0.60             0.15                   0.35 ns
-======== ================ ====================== ==============
+Each gated macro gets a clone of its gate beside its clock pins, with the
+gate's enable and test enable. The clone is clocked through one buffer from
+the trunk three buffer levels above the gate, so the macro sees its clock
+ahead of its wrapper registers by those levels and by the gate's own branch.
+An ungated macro hangs on its net through one buffer at the macro.
 
-The constraints set no slew limit on clock paths, so clock-pin slew is held
-to the Liberty limits that sign-off checks.
+The targets below are held by ``scripts/clock_report.py`` on the final
+layout at both corners, with arrivals from the extracted parasitics and
+without derate. The lead covers most of the macros' input hold time less the
+wrapper registers' clock-to-output time, and it also widens the read margin.
+Hold buffers cover any input that the lead leaves short.
 
-10.5 Repair after routing and metal fill
-----------------------------------------
+======== ============== ================ ============= ================
+Corner   Register skew  Insertion delay  Macro lead    Macro hold less
+                                                       clock-to-output
+======== ============== ================ ============= ================
+Slow     0.35 ns        2.20 ns          0.80 ns       1.11 - 0.35 ns
+Fast     0.20 ns        1.20 ns          0.35 ns       0.60 - 0.15 ns
+======== ============== ================ ============= ================
 
-Timing is repaired twice, after the clock tree on placement parasitics and
-after detailed routing on extracted ones. The second repair
+The register skew is the spread of the arrivals at every register of one
+clock, and the insertion delay is the latest of them. The constraints set no slew limit on clock paths, so clock-pin slew is
+held to the Liberty limits that sign-off checks.
+
+10.5 Repair before and after routing, and metal fill
+----------------------------------------------------
+
+Every estimate before extraction uses wire RC fitted to the extraction of a
+routed run (``flow/wire_rc.tcl``, from ``scripts/fit_wire_rc.py``). The
+platform's values read the global-route estimate 0.26 ns optimistic on
+average, and the fitted ones 0.25 ns pessimistic (``runs/rc_calibration.rst``).
+Placement estimates stay optimistic by up to 2 ns on nets that detour around
+the macros, so no margin at placement can cover them.
+
+Timing is therefore repaired three times. After the clock tree the repair
+runs on placement estimates with a hold margin of 0.08 ns. On a global route
+(``flow/grt_repair.tcl``) slew, capacitance, setup with a margin of 0.25 ns
+and hold with a margin of 0.10 ns are repaired again, and the repaired
+placement is routed afresh. After detailed routing the repair stage
 (``flow/eco.tcl``) reads the routed database, extracts it with the kit's
 nominal rules and times it with the capacitance scaled by 1.12 at the slow
 corner and by 0.88 at the fast corner, as sign-off does. It fixes slew,
 capacitance and fanout, then setup with a margin of 0.05 ns and hold with a
 margin of 0.03 ns. The incremental global route brings the guides up to date,
 every signal net is routed again from them, and up to three antenna rounds
-follow. Metal fill is added to the stream on the filler datatypes of Metal2
-to Metal5 and TopMetal1 (``scripts/metal_fill.py``), so the database and its
-extraction stay as routed. TopMetal2 stays empty.
+follow.
+
+Metal fill is added to the stream on the filler datatypes of Metal2 to
+Metal5 and TopMetal1 (``scripts/metal_fill.py``), so the database and its
+extraction stay as routed. The fill keeps 0.6 um from drawn metal on Metal2
+and Metal3 and 1.0 um on Metal4 and Metal5, more than the rule's 0.42 um, to
+keep its coupling to signal wires small. At 1.0 um on Metal2 and Metal3 the
+fill of run R2's layout missed the 35% global density. TopMetal2 stays empty.
 
 10.6 RTL freeze
 ---------------
@@ -538,6 +626,16 @@ The RTL was frozen at commit 7316bdc, the last commit that changed ``rtl/``.
 The frozen outline of section 10.1 is the one that 52% utilization gave for
 that RTL. After the freeze, an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI.
+
+One change followed. The sign-off ``rtl`` check of run R2 found 399 RTL
+registers that hold a constant after their first load and that synthesis
+therefore replaces by constants: the SRAM wrappers' write-mask copies
+``bm_q`` (the masks are all ones), ``ingress.last_beat[1:0]`` (84 S - 1
+always ends in binary 11), the lanes' ``part_sum`` bit ``high[14]``, the
+estimator's copied ``joined_first`` flags and ``partial_low_q[0]`` of the
+decoder's output unit. Registers that never change serve no function, so
+they were removed. The bench, coverage and mutants passed again, and the
+outline stayed as frozen.
 
 11. Limitations
 ===============

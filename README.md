@@ -64,7 +64,8 @@ results.
 | Size | about 32,000 instances (ceiling 96,000 logic cells) | 61,726 logic cells | R2, `size` |
 
 The constraints set no slew limit on clock paths, so no clock-pin slew
-script runs. The design is about twice the planned size (`runs/lanes.rst`).
+script runs. The design has one level, which sign-off times flat, so no flat
+timing script is needed. The design is about twice the planned size (`runs/lanes.rst`).
 
 ## Layout of the repository
 
@@ -77,7 +78,7 @@ script runs. The design is about twice the planned size (`runs/lanes.rst`).
 | `tests/cases/` | Bench cases written by `model/gen_cases.py`, and the floorplan check's bad input |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | Tcl library and settings that drive the installed ORFS flow |
-| `scripts/` | The project's own checks and the layout picture |
+| `scripts/` | The project's own checks, the wire RC fit, metal fill and the layout pictures |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `runs/` | Run table, run records and the layout picture |
 
@@ -91,9 +92,10 @@ and pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | Model tests, sign-off lock to mutants, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
+| `make place`, `make cts`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
 | `make signoff` | Full sign-off run, the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density), then the layout picture |
 | `make scan-sim`, `make reset-sim`, `make clock-report` | One own check at a time |
+| `make views` | Hand-off views into `build/views` (GDS, netlists, LEF, Liberty and SPEF at each corner, SDC, reports), after `make signoff` |
 | `python3 model/gen_cases.py` | Writes the bench cases |
 | `python3 model/cycles.py --check` | Cycle model and latency margin |
 
