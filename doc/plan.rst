@@ -628,14 +628,17 @@ that RTL. After the freeze, an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI.
 
 One change followed. The sign-off ``rtl`` check of run R2 found 399 RTL
-registers that hold a constant after their first load and that synthesis
-therefore replaces by constants: the SRAM wrappers' write-mask copies
-``bm_q`` (the masks are all ones), ``ingress.last_beat[1:0]`` (84 S - 1
-always ends in binary 11), the lanes' ``part_sum`` bit ``high[14]``, the
-estimator's copied ``joined_first`` flags and ``partial_low_q[0]`` of the
-decoder's output unit. Registers that never change serve no function, so
-they were removed. The bench, coverage and mutants passed again, and the
-outline stayed as frozen.
+registers that synthesis removes, which left their fan-out unpaired. Most
+hold a constant after their first load: the SRAM wrappers' write-mask copies
+``bm_q`` (every instance ties the mask to all ones), ``ingress.last_beat[1:0]``
+(84 S - 1 always ends in binary 11) and the lanes' ``part_sum`` bit
+``high[14]`` (the top column holds only a bias bit and takes no carry). The
+other two are never read: the estimator's copied ``joined_first`` flags,
+which never change without another flag changing too, and
+``partial_low_q[0]`` of the decoder's output unit, which only reaches a bit
+that the rounding drops. Registers that never change or are never read serve
+no function, so they were removed. The bench, coverage and mutants passed
+again, and the outline stayed as frozen.
 
 11. Limitations
 ===============
