@@ -43,8 +43,14 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Each SRAM brings VDD!, VDDARRAY! and VSS! up on Metal4 stripes across its
 # whole height. Denser Metal5 straps cross them and meet the TopMetal1 straps
 # above.
+#
+# The Metal5 straps also spread each tap's current over the macro below it,
+# up to about 3.4 mA in the strap beside a tap, so they are 5 um wide. The
+# offset of 5 um keeps the VDD strap beside the north tap at the east edge of
+# reference0 clear of the core VSS strap above it. At 6 um pdngen drops that
+# strap's via to the TopMetal1 strap of the tap.
 define_pdn_grid -macro -name sram -cells [dict values $pusch::macros] -grid_over_boundary \
                 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe  -grid sram -layer Metal5 -width 3.0 -pitch 30.0 -spacing 12.0 -offset 6.0
+add_pdn_stripe  -grid sram -layer Metal5 -width 5.0 -pitch 30.0 -spacing 10.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

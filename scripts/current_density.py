@@ -6,8 +6,9 @@
 """Reads the segment currents that signoff's ir check leaves for each supply
 net, finds the width of each wire segment and the cuts of each via in the
 database, and holds every one to a share of the technology LEF's
-DCCURRENTDENSITY. Exits with 1 when one is over, when a layer has no limit,
-or when a file is missing or cannot be read."""
+DCCURRENTDENSITY. Metal1 rails are held to the current of their via stacks
+rather than to the solver's Metal1 links. Exits with 1 when one is over, when
+a layer has no limit, or when a file is missing or cannot be read."""
 
 import argparse
 import csv
@@ -26,6 +27,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUCKET_UM = 20.0
 TOUCH_UM = 1e-4
 VIA_REACH_UM = 10.0
+RAIL_LAYER = "Metal1"
 WORST = 10
 SESSION_SECONDS = 1800
 
@@ -312,6 +314,17 @@ def wire_width(boxes, start, end):
     return min(first, second), True
 
 
+def rail_width(boxes, point):
+    """Height of the longest horizontal shape under a point, the followpin rail."""
+    x, y = point
+    best = None
+    for x0, y0, x1, y1 in boxes.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), ()):
+        if x0 - TOUCH_UM <= x <= x1 + TOUCH_UM and y0 - TOUCH_UM <= y <= y1 + TOUCH_UM:
+            if best is None or x1 - x0 > best[0]:
+                best = (x1 - x0, y1 - y0)
+    return None if best is None else best[1]
+
+
 def nearest_via(index, start, end):
     middle_x, middle_y = (start[0] + end[0]) / 2, (start[1] + end[1]) / 2
     column, row = int(middle_x // BUCKET_UM), int(middle_y // BUCKET_UM)
@@ -346,6 +359,8 @@ def judge_net(net, path, rules, pairs, wires, vias, limit_pct, problems):
     unplaced = []
     split = 0
     used_vias = {}
+    rail_cut = next((cut for (below, _), cut in pairs.items() if below == RAIL_LAYER), None)
+    solver_rail = {"links": 0, "worst": None}
 
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
@@ -362,6 +377,17 @@ def judge_net(net, path, rules, pairs, wires, vias, limit_pct, problems):
                 raise Unreadable(f"line {number} of {path} cannot be read")
             if not all(map(math.isfinite, (*start, *end, amperes))):
                 raise Unreadable(f"line {number} of {path} holds a value that is not finite")
+
+            # The solver ties each cell pin in through links of 1 mOhm that its
+            # file leaves out, and its Metal1 links beside those pins break the
+            # current balance (0.43 mA in one link of a decap row, against 1 uA
+            # in the links either side). So the rails are judged below, from
+            # their via stacks, and these links are only counted.
+            if lower == upper == RAIL_LAYER:
+                solver_rail["links"] += 1
+                if solver_rail["worst"] is None or amperes > solver_rail["worst"]["current_ma"] / 1e3:
+                    solver_rail["worst"] = {"from": start, "to": end, "current_ma": amperes * 1e3}
+                continue
 
             if lower == upper:
                 rule = rules.get(lower)
@@ -411,6 +437,28 @@ def judge_net(net, path, rules, pairs, wires, vias, limit_pct, problems):
         figures["over"] += entry["pct"] > limit_pct
         keep_worst(worst[cut], entry)
 
+        # Rail at the stack
+        # A rail takes its cells' current to the stacks on either side, so on
+        # neither side does it carry more than the stack passes up.
+        if cut != rail_cut:
+            continue
+        rule = rules.get(RAIL_LAYER)
+        if rule is None or rule["limit_ma"] is None:
+            missing_rules.add(RAIL_LAYER)
+            continue
+        width = rail_width(wires.get((net, RAIL_LAYER), {}), entry["at"])
+        if not width:
+            unplaced.append(f"{RAIL_LAYER} rail under ({entry['at'][0]:g}, {entry['at'][1]:g})")
+            continue
+        limit = rule["limit_ma"] * width
+        rail = {"layer": RAIL_LAYER, "at": entry["at"], "width_um": width, "current_ma": entry["current_ma"],
+                "limit_ma": limit, "pct": 100 * entry["current_ma"] / limit}
+        figures = summary[RAIL_LAYER]
+        figures["segments"] += 1
+        figures["max_pct"] = max(figures["max_pct"], rail["pct"])
+        figures["over"] += rail["pct"] > limit_pct
+        keep_worst(worst[RAIL_LAYER], rail)
+
     for name in sorted(missing_rules):
         problems.append(f"{net}: {name} carries current but has no DCCURRENTDENSITY in the LEF")
     if unplaced:
@@ -421,7 +469,7 @@ def judge_net(net, path, rules, pairs, wires, vias, limit_pct, problems):
         return -entry["pct"], entry.get("from", entry.get("at"))
 
     return {layer: sorted((entry for _, _, entry in heap), key=order)
-            for layer, heap in worst.items()}, dict(summary), split
+            for layer, heap in worst.items()}, dict(summary), split, solver_rail
 
 
 # ------------------------------------------------------------------------------
@@ -432,6 +480,12 @@ def table(results, limit_pct):
     for net, result in results.items():
         lines.append(f"Net {net}, {result['segments_across_shapes']} wire segments cross between shapes "
                      f"and take the narrower width")
+        solver_rail = result["solver_rail"]
+        if solver_rail["worst"]:
+            worst_link = solver_rail["worst"]
+            lines.append(f"  {solver_rail['links']} solver {RAIL_LAYER} links are not judged, the largest "
+                         "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*worst_link["from"], *worst_link["to"]) +
+                         f" at {worst_link['current_ma']:.4f} mA")
         lines.append(f"  {'Layer':<10} {'Items':>8} {'Over':>6} {'Worst %':>8}")
         for layer, figures in sorted(result["layers"].items()):
             lines.append(f"  {layer:<10} {figures['segments']:>8} {figures['over']:>6} {figures['max_pct']:>8.2f}")
@@ -439,7 +493,10 @@ def table(results, limit_pct):
         lines.append(f"  {'Layer':<10} {'Location um':<40} {'Size':>10} {'Current':>9} {'Limit':>9} {'%':>7}")
         for layer, entries in sorted(result["worst"].items()):
             for entry in entries:
-                if "width_um" in entry:
+                if "width_um" in entry and "at" in entry:
+                    where = "rail at ({:.2f}, {:.2f})".format(*entry["at"])
+                    size = f"{entry['width_um']:.3f} um"
+                elif "width_um" in entry:
                     where = "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*entry["from"], *entry["to"])
                     size = f"{entry['width_um']:.3f} um"
                 else:
@@ -485,9 +542,10 @@ def main():
                     problems.append(f"{path} names no supply net of {arguments.odb}")
                     continue
                 net = nets[stem]
-                worst, summary, split = judge_net(net, path, rules, pairs, wires, vias,
-                                                  arguments.limit_pct, problems)
-                results[net] = {"file": path, "layers": summary, "worst": worst, "segments_across_shapes": split}
+                worst, summary, split, solver_rail = judge_net(net, path, rules, pairs, wires, vias,
+                                                               arguments.limit_pct, problems)
+                results[net] = {"file": path, "layers": summary, "worst": worst, "segments_across_shapes": split,
+                                "solver_rail": solver_rail}
                 for layer, figures in sorted(summary.items()):
                     if figures["over"]:
                         problems.append(f"{net}: {figures['over']} {layer} items over {arguments.limit_pct:g}% "
