@@ -188,6 +188,6 @@ clean:
 	rm -rf $(WORK) $(STAMPS) build/stage_times.txt
 
 # ------------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views and the pass-cap change
 # ------------------------------------------------------------------------------
-include flow/views.mk
+include flow/views.mk eco/eco.mk

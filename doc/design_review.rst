@@ -121,3 +121,76 @@ C7    minor    The lane choice rested on one bench window  The cycle model confi
 The review found the turn to the group centre, the ignored symbols, the
 forced boundaries on both first half-iterations and the two LLR steps per
 write sound, and reproduced the bench's latency of 41,354 cycles at L = 1.
+
+5. Review of the pass cap
+=========================
+
+The pass cap of CONTROL bit 1 (plan.rst 8.3, interface.rst 5.2 to 6.3) was
+reviewed the same way. The bit was written before, at and after a
+descriptor's acceptance, with BIST_START at 1 and at 0, and while the
+self-test ran, and each reset was applied at each point of a window and of a
+CONTROL write. The findings are listed below.
+
+===== ======== =========================================== ======================================== ==========================================
+Id    Severity Failing case                                Fix                                      Cover
+===== ======== =========================================== ======================================== ==========================================
+P1    serious  A CONTROL write of 0x2 whose reg_req rises  interface.rst 5.3 gives the outcome at   ``test=pass_cap``: 0x2 written before and
+               before a descriptor's handshake and whose   the ports: a window uses a write whose   during windows, then against the
+               reg_ack rises after it. interface.rst 5.3   reg_ack rose before its descriptor's     descriptor of a window whose CRC fails on
+               names a clk cycle that the ports do not     handshake, never one whose reg_req rose  pass 1 at 14 offsets from the request, and
+               show, so a bench cannot say whether a       after it, and either value otherwise     cut by a port reset as that descriptor is
+               window whose CRC never passes reports       (for every shadowed setting)             offered. An acknowledge before the
+               PASSES 1 or 3. A write abandoned by a port                                           handshake must cap the window, a request
+               reset during the acceptance is the same                                              after it must not
+               case
+P2    serious  rst_n asserted between the rise of reg_req  interface.rst 6.1 states that such a     ``test=pass_cap``: core reset of minimum
+               and of reg_ack of a CONTROL write of 0x2.   write leaves PASS_CAP at 0 or at the     length in every clk cycle of a 0x2 write,
+               interface.rst 6.1 lets the write be         written value, shown by a read, and that the descriptor of a window whose CRC fails
+               performed and then cleared, or wait and be  a window accepted before its reg_ack     on pass 1 in the first cycle after the
+               performed after the release, and the ports  rises may run capped or not              release, then a read. A read of 0 must go
+               do not show which. A descriptor in the                                               with an uncapped window
+               first cycle after the release can also be
+               accepted before the waiting write is
+               performed
+P3    minor    interface.rst 5.2 lists PASS_CAP without a  interface.rst 5.2 gives both versions:   ``test=registers``: the frozen bench
+               condition, but the frozen database has bit  bit 1 reads as 0 and ignores writes on   expects bit 1 to read 0, and the bench of
+               1 reserved (plan.rst 8.3). A register run   the frozen database, and is PASS_CAP on  ``eco/pass_cap.patch`` expects PASS_CAP,
+               written from interface.rst expects 0x2 back the ECO database                         both on RTL. The ECO netlist does not
+               after writing it and fails on the frozen                                             exist yet
+               netlist
+P4    minor    0x2 written to CONTROL, then a core reset,  interface.rst 5.2 reads "the value last  ``test=pass_cap``: 0x2 written, a core
+               then a read. interface.rst 5.2 says bit 1   written since the last core reset"       reset, a read of 0, then a window whose
+               reads back the value last written (1), and                                           CRC fails on pass 1 runs uncapped
+               6.1 says PASS_CAP returns to 0
+P5    minor    PASS_CAP set after a window's descriptor    plan.rst 8.3 opens "When the window's    ``test=pass_cap`` (case ``pass_cap``): 0
+               was accepted, with its CRC failing on the   copy of PASS_CAP is 1", and step 5 reads written during a capped window and 0x2
+               first pass. plan.rst 8.3 opens "When        "If the CRC passed, if the window's copy during an uncapped one, each window
+               CONTROL.PASS_CAP is set", which reads as    of PASS_CAP is 1, or if this was the     checked against the model with its own
+               the register at the exit and stops the      third pass"                              copy, and CONTROL read back during the
+               window after pass 1, against 8.2. Step 5 of                                          window
+               8.1 can also be parsed as "if the CRC
+               passed, the window is capped"
+===== ======== =========================================== ======================================== ==========================================
+
+The other cases held. A write with BIST_START at 1 or at 0, a refused start
+and a write during the self-test each have one stated outcome. A window
+whose CRC passes on pass 1 runs the same phases capped or not, and a packet
+error runs no pass either way. The status word of a capped window (PASSES 1,
+ERROR 0, the pass-1 CRC result and offset) and its data words, which come
+from the second read-out of the pass-1 decisions without the CRC bits, are
+fully defined. The latency table was recomputed with ``model/cycles.py`` as
+4 + 747 + 801 + 9,296 + 520 + 520 + 4 = 11,892 cycles, and no window at
+L = 2 is longer with one pass, so the bound of 12,500 cycles leaves 608
+against the 247 cycles of overhead that run R2 measured over three passes.
+With both resets, PASS_CAP is 0 at the later release, as section 6.3 of
+interface.rst states.
+
+The shadow rule can be seen at the ports only through PASSES of a window
+whose CRC fails on pass 1, so every cover above uses such a window, and the
+reference model must first take the window's copy of PASS_CAP. The specified
+behaviour needs two flip-flops on ``clk`` (the register bit and its shadow
+copy, both cleared by the core reset), a multiplexer for each, an OR on the
+sequencer's exit branch alone so that CRC_OK keeps the real result, and a few
+gates for the write strobe and read bit 1. By count that fits in two or three
+spare groups. The register bit sits in the ``clk`` domain, so the ``clk_reg``
+spares of m4 are not needed for it.

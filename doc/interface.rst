@@ -184,7 +184,7 @@ ignore writes, as do writes to read-only registers and fields.
 Address Name          Type Reset        Fields
 ======= ============= ==== ============ =========================================
 0x00    ID            RO   0x50555348   Block identifier
-0x01    CONTROL       RW   0x00000000   [0] BIST_START, [1] reserved
+0x01    CONTROL       RW   0x00000000   [0] BIST_START, [1] PASS_CAP
 0x02    STATUS        RO   0x00000000   [0] BUSY, [1] BIST_RUN, [2] BIST_DONE,
                                         [3] BIST_PASS, [4] BIST_REFUSED,
                                         [27:16] BIST_FAIL
@@ -200,7 +200,16 @@ Address Name          Type Reset        Fields
 ======= ============= ==== ============ =========================================
 
 CONTROL.BIST_START requests the memory self-test when written as 1 and reads
-as 0. CONTROL bit 1 is reserved, reads as 0 and ignores writes.
+as 0. CONTROL.PASS_CAP, when set, limits each window to its first pass
+(section 8.3 of the specification). It takes bit 1 of every write of CONTROL
+and reads back the value last written since the last core reset, or 0 if
+there was no such write. A write that requests the self-test therefore also
+sets or clears PASS_CAP, and a host that keeps the cap set requests the test
+with 0x3. A write with BIST_START at 0 changes PASS_CAP only and requests
+nothing.
+
+PASS_CAP exists only in the database that carries the pass-cap change. In
+the frozen database CONTROL bit 1 is reserved, reads as 0 and ignores writes.
 
 A status word counts as sent when it is accepted on the output. COUNT and
 LAST_STATUS change within two ``clk`` cycles of that transfer, and a read
@@ -226,11 +235,16 @@ LLR_SHIFT and EXT_SCALE set the scaling of the combiner and the decoder
 5.3 Settings and windows
 ------------------------
 
-DMRS_PHASE, DMRS_SHIFT, LLR_SHIFT and EXT_SCALE are copied into a shadow set
-in the cycle that a descriptor is accepted, and the window uses only the
-shadow set. A write during a window therefore applies from the next window
-on. A write in the same ``clk`` cycle as the descriptor's acceptance is too
-late for that window.
+DMRS_PHASE, DMRS_SHIFT, LLR_SHIFT, EXT_SCALE and CONTROL.PASS_CAP are
+copied into a shadow set in the cycle that a descriptor is accepted, and the
+window uses only the shadow set. A write during a window therefore applies
+from the next window on. Seen at the ports, a window uses every write whose
+``reg_ack`` rose before the handshake of its descriptor, and no write whose
+``reg_req`` rose after that handshake. A write whose handshake overlaps the
+descriptor's may apply to that window or only to the next one. The same holds
+for a write that a port reset abandons at that time (section 6.2). A read
+returns the register and not its shadow copy, so CONTROL can show a PASS_CAP
+that the running window does not use.
 
 5.4 Memory self-test
 --------------------
@@ -244,6 +258,11 @@ accepted, and a second start is refused. A start is also refused while the
 RESET status word of section 6.1 waits for ``out_tready``. The test runs March C- on the
 twelve memories, two at a time, and takes about 28,300 ``clk`` cycles. It
 leaves the memories' contents undefined, which no later window depends on.
+
+The self-test neither uses nor changes PASS_CAP. Bit 1 of a CONTROL write is
+stored whether the start in the same write is accepted or refused. A write
+while the test runs is stored as well, and the first window accepted after
+the test takes its value.
 
 6. Resets
 =========
@@ -263,6 +282,15 @@ and the block sends a lone status word with ERROR = RESET and SEQUENCE = 0
 before any other output. It ends, and so marks as invalid, any output packet
 that the reset cut.
 
+PASS_CAP and its shadow copy return to 0, so the first window after the
+reset runs uncapped unless PASS_CAP is written before its descriptor is
+accepted. A CONTROL write whose ``reg_req`` rose before ``rst_n`` was asserted
+and whose ``reg_ack`` rises after that leaves PASS_CAP at 0 or at the written
+value, because the core may have performed it before the reset or may
+perform it after the release (see below). A read after the acknowledge shows
+which. A window whose descriptor is accepted before that ``reg_ack`` rises
+may run capped or uncapped, but never capped if the read shows 0.
+
 A register access that the core had performed before ``rst_n`` was asserted
 is acknowledged, even if the reset comes before the acknowledge reaches
 ``clk_reg``. It is never performed again. An access that the core had not yet
@@ -273,7 +301,9 @@ performed waits for the release of ``rst_n`` and is then performed once.
 
 While ``rst_reg_n`` is low, ``reg_ack`` is low and ``reg_rdata`` is 0. An access
 in progress is abandoned. It has then been performed once or not at all, and
-the registers keep their values. A request that is high in every
+the registers, PASS_CAP included, keep their values. An abandoned CONTROL
+write thus leaves PASS_CAP at its old or its new value, and a read after the
+reset shows which. A request that is high in every
 ``clk_reg`` cycle of the reset is taken as held through it and not as a new
 one, and the port waits for ``reg_req`` to fall. Otherwise a request raised
 during the reset or in any cycle after the release is performed once, after
@@ -284,4 +314,5 @@ traffic is not affected.
 ---------------
 
 With both resets asserted, each domain behaves as above. The two releases
-may come in either order.
+may come in either order. PASS_CAP is 0 at the later release, and only a
+write performed after it changes PASS_CAP.

@@ -375,11 +375,12 @@ Step  Phase          Action
 3     DEC            Eight half-iterations
 4     READ           Read-out with CRC and decision copy; on the third pass
                      it also feeds the output
-5     SEND or REENC  If the CRC passed, the window is capped (section 8.3)
-                     or this was the third pass, the status word follows
-                     (after a second read-out that feeds the output, when
-                     the pass was not the third). Otherwise the re-encoder
-                     writes the references and the next pass starts.
+5     SEND or REENC  If the CRC passed, if the window's copy of PASS_CAP
+                     is 1 (section 8.3), or if this was the third pass, the
+                     status word follows (after a second read-out that
+                     feeds the output, when the pass was not the third).
+                     Otherwise the re-encoder writes the references and the
+                     next pass starts.
 ===== ============== ======================================================
 
 The status word reports the CRC result of the last read-out, the passes run
@@ -390,15 +391,17 @@ and the offset of the last pass.
 
 The window uses the shadow copies of DMRS_PHASE, DMRS_SHIFT, LLR_SHIFT,
 EXT_SCALE and CONTROL.PASS_CAP taken when its descriptor was accepted.
-Section 5.3 of ``interface.rst`` gives the cycle from which a write applies.
+Section 5.3 of ``interface.rst`` states which writes a window uses, as seen
+at the ports.
 
 8.3 Pass cap
 ------------
 
-When CONTROL.PASS_CAP is set, a window runs the first pass only. After
-step 4 of pass 1 it takes the exit of a passing CRC, whatever the CRC says.
-A second read-out feeds the output, and the transport block words and the
-status word follow. The re-encoder and the decoder-aided passes do not run.
+When the window's copy of PASS_CAP is 1, the window runs the first pass
+only. After step 4 of pass 1 it takes the exit of a passing CRC, whatever the
+CRC says. A second read-out feeds the output, and the transport block words
+and the status word follow. The re-encoder and the decoder-aided passes do
+not run.
 A window whose CRC passes on pass 1 gives the same output with the same
 timing, capped or not. A window with a packet error runs no pass and sends
 its lone status word as before. The cap is added to the final database as a
