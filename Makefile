@@ -45,10 +45,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.done flow/wire_rc.tcl flow/floorplan.mk flow/
 PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl \
                    flow/spares.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = $(STAMPS)/place.done
-CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl $(SDC_FILES)
+CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_fanout.tcl $(SDC_FILES)
 GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl
-ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl
+ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/clock_fanout.tcl
 FINAL_INPUTS     = $(STAMPS)/eco.done
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
 

@@ -83,6 +83,8 @@ foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
   $buffer setPlacementStatus PLACED
   incr macro_index
 }
+source flow/clock_fanout.tcl
+pusch::split_clock_fanout 8 clock_split
 global_connect
 
 estimate_parasitics -placement

@@ -43,6 +43,12 @@ report_state "routed"
 # ------------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+
+# A clock net over the fanout limit, which the tree step now splits, is
+# split here too.
+source flow/clock_fanout.tcl
+pusch::split_clock_fanout 8 eco_clock_split
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
