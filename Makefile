@@ -49,14 +49,13 @@ CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/c
 GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl
-TOUCHUP_INPUTS   = $(STAMPS)/eco.done flow/touchup.tcl flow/route_lib.tcl flow/clock_fanout.tcl
-FINAL_INPUTS     = $(STAMPS)/touchup.done
+FINAL_INPUTS     = $(STAMPS)/eco.done
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan place cts grt-repair route eco touchup final fill
+.PHONY: FORCE synth floorplan place cts grt-repair route eco final fill
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
@@ -64,7 +63,6 @@ cts:       $(STAMPS)/cts.done
 grt-repair: $(STAMPS)/grt_repair.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
-touchup:   $(STAMPS)/touchup.done
 final:     $(STAMPS)/final.done
 fill:      $(STAMPS)/fill.done
 
@@ -104,10 +102,6 @@ $(eval $(call stage,route,ROUTE,$(RESULTS)/5_route.odb,\
     do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,ECO,$(RESULTS)/6_1_fill.odb,\
     run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
-# The second repair writes its result back as 6_1_fill.odb, which the final
-# stage reports and streams.
-$(eval $(call stage,touchup,TOUCHUP,$(RESULTS)/5_5_touchup.odb,\
-    run RUN_SCRIPT=flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup))
 $(eval $(call stage,final,FINAL,$(RESULTS)/6_1_merged.gds,\
     do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 

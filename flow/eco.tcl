@@ -14,7 +14,6 @@ source flow/route_lib.tcl
 
 read_extracted $objects/eco_routed
 report_state "routed"
-take_snapshot
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -37,11 +36,18 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
-# Only the nets whose pins changed or whose cells moved are routed again, with
-# the wires that the router's reader would refuse (route_lib.tcl).
-set touched [touched_nets]
-puts "ECO: [llength $touched] nets touched, [remove_wires $touched] wires removed"
-puts "ECO: [remove_wires [refused_wires]] wires that the router would refuse removed"
+# Every signal net is routed again from its guides, which the incremental
+# global route has brought up to date. Routing only the nets that the repair
+# touched, after removing the wires that the router's reader refuses
+# (route_lib.tcl), ended the first pass with 607,718 violations on run R4's
+# database, against 19,815 for the full route.
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired [$net getName]
+  }
+}
+puts "ECO: [remove_wires $wired] wires removed"
 
 # ------------------------------------------------------------------------------
 # Decap, routing and antennas
