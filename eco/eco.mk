@@ -1,18 +1,24 @@
 # ==============================================================================
 # eco.mk
-# Patched source tree of the pass-cap change
+# Pass-cap change: patched tree and metal-only ECO
 # ==============================================================================
 # The frozen sources stay as they are. The change lives in eco/*.patch and is
 # applied to a copy under build/eco/tree, from which its bench and sign-off run.
 
 ECO_TREE    := build/eco/tree
 ECO_PATCHES := eco/pass_cap.patch
-ECO_SOURCES := Makefile design.json doc rtl tb model tests constraints flow scripts signoff
+ECO_SOURCES := Makefile design.json doc rtl tb model tests constraints flow scripts signoff eco
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/pusch/eco
+ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/pusch/eco
 
-.PHONY: eco-tree eco-bench
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-tree eco-bench eco-synth eco-db eco-final
 
 # The copy is made afresh every time, so a patch that no longer applies stops
 # the target instead of leaving a partly patched tree. No fuzz is accepted.
+# The tree's build folder is the project's own, so that the configuration's
+# paths reach the ECO variant's results from there.
 eco-tree:
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
@@ -21,8 +27,33 @@ eco-tree:
 	    patch -d $(ECO_TREE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	if find $(ECO_TREE) -name '*.rej' -o -name '*.orig' | grep -q .; then exit 1; fi
+	ln -s ../.. $(ECO_TREE)/build
 
 # Paths in the configuration are relative to the tree, so sign-off runs there.
 eco-bench: eco-tree
 	cd $(ECO_TREE) && signoff run signoff/pusch_eco.toml -j $(NUM_CORES) \
 	    --only lock,design,bench --out ../bench
+
+# ------------------------------------------------------------------------------
+# Netlist of the patched RTL
+# ------------------------------------------------------------------------------
+# Synthesis of the patched tree, with the frozen flow's settings, is the
+# netlist that the ECO's equivalence check compares with.
+eco-synth: eco-tree
+	mkdir -p $(ECO_LOGS)
+	cd $(ECO_TREE) && $(ECO_ORFS) do-yosys-canonicalize do-yosys
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO on the frozen database
+# ------------------------------------------------------------------------------
+# flow/eco_pass_cap.tcl reads base/6_final.odb and writes eco/6_1_fill.odb, from
+# which the final report, the stream and the metal fill follow as in the main
+# flow.
+eco-db: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
+	mkdir -p $(ECO_LOGS)
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_pass_cap.tcl RUN_LOG_NAME_STEM=6_0_eco_pass_cap
+
+eco-final: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	$(PYTHON_EXE) scripts/metal_fill.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds

@@ -17,21 +17,20 @@ power_to   = "da_sweep_end_ns"
 # ------------------------------------------------------------------------------
 # ECO database
 # ------------------------------------------------------------------------------
-# The frozen database and the ECO's results do not exist yet. Once the ECO
-# script has written them, [files] names the resynthesized netlist and the ECO
-# database, and [frozen] holds that database to the frozen one outside the
-# spare cells it rewires.
-# [files]
-# synth = "build/flow/results/ihp-sg13g2/pusch/eco/1_2_yosys.v"
-# odb   = "build/flow/results/ihp-sg13g2/pusch/eco/6_final.odb"
-# gds   = "build/flow/results/ihp-sg13g2/pusch/eco/6_final.gds"
-#
-# [frozen]
-# start  = "build/flow/results/ihp-sg13g2/pusch/base/6_final.odb"
-# keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-# layers = ["Metal1", "Via1"]
-# except = ["spare*"]
-# reason = "the spare flip-flops and gates that take the pass cap"
+# make eco-synth writes the patched RTL's netlist, and make eco-db and
+# eco-final the ECO database and its stream, all in the eco variant.
+[files]
+synth = "build/flow/results/ihp-sg13g2/pusch/eco/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/pusch/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/pusch/eco/6_final.gds"
+
+# Only the spare cells that take the pass cap are rewired, and two of their
+# flip-flops now carry the names of the RTL registers.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/pusch/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+except = ["spare_g*", "registers.pass_cap*", "registers.set_pass_cap*"]
+reason = "the spare flip-flops and gates that take the pass cap, rewired in metal"
 
 # ------------------------------------------------------------------------------
 # Modes
