@@ -25,10 +25,14 @@ P5   smaller lane and DFT              detail place     -1.13     -18.32    --  
 P6   unmerged selects, owner flags     global place     -0.10     -0.52     --     --         --    2953 x 1478, 1.20 mm2
 R1   as P6                             GDS              -1.61     -193.5    -0.065 0          0     2953 x 1478, 1.36 mm2
 R2   frozen RTL, names kept, ECO, fill GDS              -0.73     -4.42     -0.368 0          0     2970 x 1486, 1.38 mm2
+R3   as R2, repair stage rerun         GDS              -0.73     --        --     0          0     as R2
+R4   no constant registers, fitted     GDS              +0.04     0         -0.036 0          0     2970 x 1486, 1.38 mm2
+     RC, global-route repair, tree
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
 project's path listing on the saved database. The records in
 ``placement.rst`` give the causes and fixes up to P6, ``route.rst``
-gives run R1 and ``r2.rst`` run R2. Cell area is the standard-cell area after placement (P1 to P6)
-or after routing, before decap and fill (R1, R2).
+gives run R1, ``r2.rst`` runs R2 and R3, and ``r4.rst`` run R4 and its
+trial R4b. Cell area is the standard-cell area after placement (P1 to P6)
+or after routing, before decap and fill (R1 to R4).

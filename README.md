@@ -8,70 +8,83 @@ decoder. When the CRC fails it re-encodes the decoded block and estimates
 again from it, for up to three passes. It holds twelve SRAM macros and two
 element lanes.
 
-![Routed design (run R2)](runs/pusch_final.png)
+![Placed cells by unit (run R4)](runs/pusch_units.png)
 
-The picture is the routed database of run R2 (`runs/r2.rst`): the sample
-and reference memories along the north edge, sample and LLR memories along
-the south edge, and the decoder's four memories as an island in the east
-half. Decap and fill cells cover every free row site. The metal fill lives
-only in the stream.
+The picture shows run R4's layout with the standard cells coloured by unit
+and the macros labelled (`scripts/unit_picture.py`): the sample and
+reference memories along the north edge, sample and LLR memories along the
+south edge, and the decoder's four memories as an island in the east half.
+Data flows from the input stream on the west edge through the lanes,
+estimator and combiner to the decoder and the output stream on the east
+edge. `runs/pusch_final.png` shows the same routed database with decap and
+fill.
 
 ## Status
 
-The design is not signed off. Run R2 is the first run of the frozen RTL:
-`make signoff` rebuilt it in a fresh clone through synthesis, the clock
-tree, routing, the repair stage on extracted parasitics, metal fill and
-GDS, and ran `signoff run signoff/pusch.toml` in full, in both modes
-(`func`, `shift`), with the project's own checks after it. The verdict was
-SIGNOFF FAIL, with 23 checks passed. Every check that failed, and every own
-check that failed, is listed with its figure in `signoff/pending`. The
-RTL is frozen at commit 7316bdc, the last commit that changed `rtl/`, with a
-core of 2,970.24 x 1,485.54 um (4.412 mm2) and a die of 3,000.96 x 1,515.78 um
-(4.549 mm2), the outline that 52% utilization gave for that RTL. The flow
-takes the core from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`. After the
-freeze, an RTL change needs a reason from a report, a review or a failing
-test.
+The design is not signed off. Run R4 (`runs/r4.rst`) rebuilt it with
+`make signoff` in a fresh clone, with no stage taken from an earlier build,
+through synthesis, the clock tree, the repair on global-route parasitics,
+routing, the repair on extracted parasitics, metal fill and GDS, and ran
+`signoff run signoff/pusch.toml` in full in both modes (`func`, `shift`).
+The verdict was SIGNOFF FAIL with 23 checks passed. Setup, the netlist
+against the RTL, routing, LVS, antennas, IR drop and DRC apart from the
+TopMetal2 density are met. What is left is one hold endpoint at -0.036 ns,
+four slew and four capacitance pins, clock slew at six spare flip-flops, the
+clock report's skew, insertion and macro lead limits, and TM2.c, which
+stays because TopMetal2 belongs to the chip. Each is listed with its figure
+and cause in `signoff/pending`. R4 matches no single commit: it started at
+86ac573 and took the clock tree scripts of b5fda0a before its tree stage and
+the repair stage of 430b6c5 before that stage (`runs/r4.rst`).
 
-Figures come from run R2 (`runs/r2.rst`), built from commit 865f930. The
-repair stage now writes its database before the last extraction (commit
-88024aa). A rerun from that stage (run R3) passed the routing check and
-gave R2's slack, but had no verdict yet when these figures were written. The following table compares the targets with the measured
-results.
+The RTL was frozen at commit 7316bdc. One change followed, with sign-off's
+`rtl` report as its reason: 399 registers that hold a constant or are never
+read were removed (plan 10.6). The core is 2,970.24 x 1,485.54 um (4.412 mm2)
+and the die 3,000.96 x 1,515.78 um (4.549 mm2), the outline that 52%
+utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
+
+The pass cap (CONTROL bit 1) is specified (plan 8.3, interface 5.2 to 6.3),
+reviewed (`doc/design_review.rst` section 5) and written as a patch in
+`eco/` with its bench run; the metal-only ECO on spare cells
+(`flow/eco_pass_cap.tcl`) is checked on run R3's database
+(`runs/eco_pass_cap.rst`). Its sign-off on R4's database
+(`signoff/pusch_eco.toml`) and release 1.0 are not done.
+
+The following table compares the targets with run R4's results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.138 ns, slack at least 0 | -0.732 ns at the slow corner, 15 endpoints | R2, `slack` |
-| Hold | slack at least 0 | -0.293 ns (func), -0.368 ns (shift), three scan data inputs | R2, `slack` |
-| Slew, capacitance | Liberty and SDC limits | 71 slew and 21 capacitance misses | R2, `electrical` |
-| Clock slew | 150 ps | 255.1 ps at five spare flip-flops (typical) | R2, `clocks` |
-| Status word latency | 48,000 cycles | 40,075 cycles (workload, three passes) | R2, `bench` |
+| Core clock, setup | 8.138 ns, slack at least 0 | +0.043 ns at the slow corner | R4, `slack` |
+| Hold | slack at least 0 | -0.036 ns at the fast corner, one endpoint in each mode | R4, `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 4 capacitance pins over; fanout met | R4, `electrical` |
+| Clock slew | 150 ps | 218.3 ps at six spare flip-flops (typical) | R4, `clocks` |
+| Status word latency | 48,000 cycles | 40,075 cycles (workload, three passes) | R4, `bench` |
 | Decoder-aided pass | about 15,000 cycles | 14,308 cycles | same |
-| Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists | R2, `bench`, `gatesim` |
-| Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 90.0% | R2, `coverage`, `mutants` |
-| Equivalence | final netlist equal to synthesis | pass | R2, `equiv` |
-| Netlist against RTL | equal | 12 registers and 384 macro inputs not shown equal, all behind 399 constant registers | R2, `rtl` |
-| Routing | clean | 19,440 minimum-area and 10 spacing markers (patch wires lost in the repair stage); none in R3 | R2, R3, `routing` |
-| Antenna, LVS, grid | clean | pass | R2 |
-| DRC | clean | TM2.c (TopMetal2 is the chip's), minimum-area and 5 spacing markers as under routing | R2, `drc` |
-| Static IR drop | 1.6% at the measured power | VDD 1.09%, VSS 0.97% | R2, `ir` |
-| Power | reported | 101.2 mW in the decoder-aided sweep, 94.6 mW over the whole pass | R2, `power` |
-| Current density | 56% of the DC limit at the measured power | 153% on Metal1 cell pins near (850, 325) um; Metal5 57.2% | R2, `scripts/current_density.py` |
-| Macro clock lead | 0.80 ns slow, 0.35 ns fast | nine macros 0.83 to 1.20 ns; LLR 0.53 and 0.59 ns, reference1 0.75 ns (slow) | R2, `scripts/clock_report.py` |
-| Scan | full, 8 chains | 8 chains shift clean (9,966 flops) | R2, `scripts/scan_shift_sim.py` |
-| Reset | no control output unknown | pass | R2, `scripts/reset_sim.py` |
-| Outline | about 2:1 at 52% | core 2,970.24 x 1,485.54 um (2.00:1), die 3,000.96 x 1,515.78 um | R2, `scripts/check_floorplan.py` |
-| Spares | about 1%, 150 um | 870 cells (1.03%), farthest cell 139 um | R2, same |
-| Size | about 32,000 instances (ceiling 96,000 logic cells) | 61,726 logic cells | R2, `size` |
+| Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists | R4, `bench`, `gatesim` |
+| Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 90.0% | R4, `coverage`, `mutants` |
+| Equivalence, netlist against RTL | equal | pass, pass | R4, `equiv`, `rtl` |
+| Routing, antenna, LVS, grid | clean | pass | R4 |
+| DRC | clean | TM2.c only (TopMetal2 is the chip's) | R4, `drc` |
+| Static IR drop | 1.6% at the measured power | VDD 1.08%, VSS 0.95% | R4, `ir` |
+| Power | reported | 99.8 mW in the decoder-aided sweep, 94.0 mW over the whole pass | R4, `power` |
+| Current density | 56% of the DC limit at the measured power | Metal5 56.0% (VDD), Metal1 rails 33.9% | R4, `scripts/current_density.py` |
+| Clock tree | skew 0.35 ns, insertion 2.20 ns, macro lead 0.80 ns (slow) | skew 0.94 ns, insertion 2.85 ns, leads 0.55 to 1.01 ns | R4, `scripts/clock_report.py` |
+| Scan | full, 8 chains | 8 chains shift clean (9,982 flops) | R4, `scripts/scan_shift_sim.py` |
+| Reset | no control output unknown | pass | R4, `scripts/reset_sim.py` |
+| Outline | about 2:1 at 52% | core 2,970.24 x 1,485.54 um (2.00:1), die 3,000.96 x 1,515.78 um | R4, `scripts/check_floorplan.py` |
+| Spares | about 1%, 150 um | 944 cells (1.12%), farthest cell 134 um | R4, same |
+| Size | about 62,000 logic cells at L = 2 (ceiling 64,000) | 61,732 logic cells | R4, `size` |
 
 The constraints set no slew limit on clock paths, so no clock-pin slew
 script runs. The design has one level, which sign-off times flat, so no flat
-timing script is needed. The design is about twice the planned size (`runs/lanes.rst`).
+timing script is needed. The design is about twice the first planned size of 32,000 instances
+(`runs/lanes.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
+| `eco/` | The pass-cap change as a patch, and its make targets |
 | `rtl/` | SystemVerilog, one module a file; `rtl/gen/` holds the table generators |
 | `model/` | Bit-exact Python reference model, cycle model, case generator and their tests |
 | `tb/` | Self-checking top-level bench, twelve runs |
@@ -80,7 +93,7 @@ timing script is needed. The design is about twice the planned size (`runs/lanes
 | `flow/` | Tcl library and settings that drive the installed ORFS flow |
 | `scripts/` | The project's own checks, the wire RC fit, metal fill and the layout pictures |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
-| `runs/` | Run table, run records and the layout picture |
+| `runs/` | Run table, run records and the layout pictures |
 
 ## Use
 
