@@ -19,8 +19,8 @@ scan pins. The block holds twelve SRAM macros and its own power grid, and it
 is fed only through five TopMetal1 taps per rail. What is seen at the ports
 and registers is specified in ``interface.rst``.
 
-The block is not signed off. Measured figures below come from run R2
-(``runs/r2.rst``), the run of record, and each is marked with it. Every open
+The block is not signed off. Measured figures below come from run R4
+(``runs/r4.rst``), the run of record, and each is marked with it. Every open
 item stands in ``signoff/pending``, and section 1.4 lists those that reach
 the chip.
 
@@ -103,25 +103,24 @@ arrival (section 5), while the resolved files stand alone.
 1.4 Open items at the chip
 --------------------------
 
-The open items of run R2 that the chip sees are listed below.
+The open items of run R4 that the chip sees are listed below.
 
 =================== ========================================= ==================================
-Item                Figure (run R2)                           Effect at the chip
+Item                Figure (run R4)                           Effect at the chip
 =================== ========================================= ==================================
-Core setup          -0.732 ns at the slow corner, 15          122.88 MHz is not met at the slow
-                    internal endpoints                        corner
-Core hold           -0.293 ns (slow), -0.148 ns (fast), one   One internal path misses hold
-                    internal endpoint
-Scan input hold     -0.368 ns (slow), -0.190 ns (fast) at     Scan data must arrive later
-                    ``scan_in[1]`` and ``scan_in[2]``         (section 7)
-DRC in the GDS      79,375 minimum-area markers on Metal2 to  Markers inside the outline in the
-                    Metal4 and 5 spacing markers              chip's DRC
+Core hold           -0.036 ns (fast), one internal endpoint   One internal path misses hold
+                    in each mode
+Clock insertion     2.849 ns (slow) and 1.342 ns (fast)       The chip must deliver the clocks
+delay               against 2.20 and 1.20 ns                  earlier than planned (section 4.3)
 TopMetal2 density   TM2.c, no TopMetal2 in the block          Met by the chip (section 3.4)
 =================== ========================================= ==================================
 
-The DRC markers come from router patch wires that the repair stage dropped.
-A rerun of that stage (run R3) passed the routing check with none, but had no
-verdict when these notes were written, so its GDS is not the hand-off yet.
+Setup is met at every corner (+0.043 ns at the slow corner), and the scan
+inputs meet hold (section 7). TM2.c is the only marker of the filled GDS.
+The block's other open items stay inside it: four pins over their slew
+limit and four over their capacitance limit at the slow corner, the clock
+slew of six spare flip-flops, the register skew and the SRAM clock lead
+(section 4.2).
 
 2. Placement
 ============
@@ -141,7 +140,7 @@ nearest to 1/6, 1/2 and 5/6 of the width on the north edge and to 1/4 and
 VSS strap lies 25 um west of a VDD strap, so the taps are not symmetric about
 the block's north-south centre line. The following table gives the tap
 positions along the edges in each orientation, in the block's frame
-(run R2).
+(run R4).
 
 ============ ====== ============================ =====================
 Orientation  Rail   North edge, x (um)           South edge, x (um)
@@ -166,7 +165,7 @@ would land on the wrong rail. They need a strap pattern of their own.
 -------------------------
 
 Inside the outline the block keeps a margin of about 13 to 15 um that holds
-no cell and no supply metal below TopMetal1 (run R2). Only the signal pins
+no cell and no supply metal below TopMetal1 (run R4). Only the signal pins
 with their wires and the TopMetal1 straps reach the outline, the straps on
 the north and south edges only. The chip needs no margin of its own for the
 grid, because the obstruction of TopMetal1 already keeps the chip's
@@ -175,7 +174,7 @@ TopMetal1 at its spacing (1.64 um) from the straps.
 The halo is set by the pins. Each bundle leaves its edge straight on its own
 layer and must then turn onto the crossing direction, which takes one track
 a wire spread over the two layers of that direction. The chip's cells are
-kept out of that band, as derived below (pins from the abstract of run R2).
+kept out of that band, as derived below (pins from the abstract of run R4).
 
 ====== ============================ ======= ====================================
 Edge   Pins                         Halo    Tracks to turn the bundle
@@ -200,7 +199,7 @@ an ``sg13g2_buf_4`` at every input and 10 fF at every output.
 
 Every signal pin is 0.30 um wide and 1.00 um deep at the outline. The table
 gives the pin centres along their edge in the block's frame (R0), taken from
-the abstract of run R2. In a bus, bit i lies at the first position plus i
+the abstract of run R4. In a bus, bit i lies at the first position plus i
 times the step, and on the north edge the even bits are on the first layer
 named.
 
@@ -250,31 +249,31 @@ separate shapes, one for each rail. TopVia2 goes onto the taps only, because
 TopMetal1 elsewhere carries the straps of both rails and floating fill.
 
 The following table gives the tap centres and the current each tap carries
-at the measured power and at 1.25 times it (run R2). The currents are those
+at the measured power and at 1.25 times it (run R4). The currents are those
 of sign-off's static IR solution, read as the current in the strap segment
 that ends at each tap. Their sum is within 0.1 mA of the sweep power divided
-by the supply (101.2 mW at 1.2 V). Two instances draw twice the total.
+by the supply (99.8 mW at 1.2 V). Two instances draw twice the total.
 
 ====== ====== ========== ========== ============ =============
 Rail   Edge   x (um)     y (um)     Current (mA) At 1.25 (mA)
 ====== ====== ========== ========== ============ =============
-VDD    North  510.36     1,513.28   17.98        22.48
-VDD    North  1,510.36   1,513.28   19.92        24.90
-VDD    North  2,510.36   1,513.28   11.95        14.94
-VDD    South  760.36     2.50       19.62        24.53
-VDD    South  2,260.36   2.50       14.82        18.52
-VDD    All                          84.29        105.36
-VSS    North  485.36     1,513.28   18.48        23.10
-VSS    North  1,485.36   1,513.28   20.78        25.98
-VSS    North  2,485.36   1,513.28   14.21        17.76
-VSS    South  735.36     2.50       18.04        22.55
-VSS    South  2,235.36   2.50       12.79        15.99
-VSS    All                          84.30        105.38
+VDD    North  510.36     1,513.28   17.95        22.44
+VDD    North  1,510.36   1,513.28   19.49        24.36
+VDD    North  2,510.36   1,513.28   11.75        14.69
+VDD    South  760.36     2.50       19.47        24.34
+VDD    South  2,260.36   2.50       14.45        18.06
+VDD    All                          83.11        103.89
+VSS    North  485.36     1,513.28   18.43        23.04
+VSS    North  1,485.36   1,513.28   20.26        25.33
+VSS    North  2,485.36   1,513.28   14.03        17.54
+VSS    South  735.36     2.50       17.91        22.39
+VSS    South  2,235.36   2.50       12.48        15.60
+VSS    All                          83.11        103.89
 ====== ====== ========== ========== ============ =============
 
 The measured power is that of the estimation sweep of a decoder-aided pass,
-the block's heaviest phase, at the typical corner. It is 101.2 mW, and the
-whole pass averages 94.6 mW (run R2). The TopVia2 arrays and the chip's
+the block's heaviest phase, at the typical corner. It is 99.8 mW, and the
+whole pass averages 94.0 mW (run R4). The TopVia2 arrays and the chip's
 TopMetal2 on the taps should carry these currents at 1.25 times within 70%
 of their DC limits, as the requirements ask of the supply.
 
@@ -286,19 +285,19 @@ power, from the chip's supply to the block's cells. The block's drop and the
 chip's drop add, so the 2% is shared. Sign-off feeds the block from ideal
 sources at its taps, and static drop scales with current. The block's share
 at 1.25 times is therefore 1.25 times its measured drop, and the chip may
-drop the rest, as worked out below (run R2).
+drop the rest, as worked out below (run R4).
 
 ====== ==================== =========================== ===========================
 Rail   Block, measured      Block at 1.25 times         Left to the chip
 ====== ==================== =========================== ===========================
-VDD    1.094% (13.1 mV)     1.25 x 1.094% = 1.368%      2% - 1.368% = 0.632% (7.6 mV)
-VSS    0.975% (11.7 mV)     1.25 x 0.975% = 1.218%      2% - 1.218% = 0.782% (9.4 mV)
+VDD    1.076% (12.9 mV)     1.25 x 1.076% = 1.345%      2% - 1.345% = 0.655% (7.9 mV)
+VSS    0.953% (11.4 mV)     1.25 x 0.953% = 1.191%      2% - 1.191% = 0.809% (9.7 mV)
 ====== ==================== =========================== ===========================
 
 The chip's drop is its drop from its supply to the taps, with both instances
 drawing 1.25 times the tap currents of section 3.1. The worst points inside
-the block lie at (1,072.78, 571.20) um on VDD and (1,326.00, 529.59) um on
-VSS (run R2). Note that the block's own sign-off limit, 1.6% at the measured
+the block lie at (1,141.20, 473.01) um on VDD and (1,141.20, 475.89) um on
+VSS, both at the same clock buffer (run R4). Note that the block's own sign-off limit, 1.6% at the measured
 power, is the whole 2% at 1.25 times. The chip's share thus rests on the
 measured drop and not on that limit, and it shrinks whenever a later run's
 drop grows.
@@ -306,11 +305,12 @@ drop grows.
 3.3 Current density
 -------------------
 
-Inside the block, two places were over the 56% of the DC limit that holds
-at the measured power in run R2. Metal1 cell-pin segments near
-(850, 325) um carry 153% (VSS) and 77% (VDD), and one Metal5 strap at the
-north tap near (2,505, 1,427) um carries 57.2%. Both stand open in
-``signoff/pending``.
+No grid segment or via inside the block is over the 56% of the DC limit
+that holds at the measured power (run R4). The highest is a Metal5 strap at
+the north VDD tap near (2,506, 1,427) um at 55.97%, while the Metal1 rails
+reach 33.9% (VDD) and 29.4% (VSS) and the TopMetal1 straps 27.0%. The short
+Metal1 links that the IR solver adds beside cell pins are not judged, and
+the largest carries 0.27 mA.
 
 3.4 TopMetal2
 -------------
@@ -318,7 +318,7 @@ north tap near (2,505, 1,427) um carries 57.2%. Both stand open in
 TopMetal2 is empty over the whole block. The chip draws its straps and its
 TopMetal2 fill there. On its own the block therefore misses the kit's
 minimum global TopMetal2 density (TM2.c, 25%), and sign-off lists that rule
-as open (run R2). The rule is met at the chip, where the chip's TopMetal2 over
+as open (run R4). The rule is met at the chip, where the chip's TopMetal2 over
 the block counts as well. Metal2 to Metal5 and TopMetal1 are filled by the
 block to their density rules.
 
@@ -340,27 +340,46 @@ the register port through two-stage synchronizers and is bounded inside the
 block to one core period. Sign-off assumes 250 ps of setup and 50 ps of hold
 uncertainty, and an ``sg13g2_buf_4`` driving each clock pin.
 
-4.1 Insertion delay
+4.1 Trees
+---------
+
+Each tree starts at its clock pin as a balanced H-tree with buffers every
+250 um, and its leaves drive at most eight sinks. A clock gate with more than
+450 registers is split into clones that sit at the centres of their register
+groups, so the trunk reaches every group and each subtree stays local. In
+run R4 the decoder gate has eight copies, the DFT gate four and the
+re-encoder and sample gates two each. The spare flip-flops (208 on ``clk``,
+four on ``clk_reg``) hang on a net of their own behind one buffer. Each of
+the twelve SRAM macros is clocked by its own clone of its gate, fed from the
+trunk three buffer levels above that gate, so the macro sees the clock ahead
+of its wrapper registers.
+
+4.2 Insertion delay
 -------------------
 
-Each tree starts at its clock pin. The following table gives the arrival at
-the block's flip-flops (9,886 on ``clk``, 80 on ``clk_reg``) after the clock
-pin, on the extracted layout without derate (run R2, from
-``scripts/clock_report.py``).
+The following table gives the arrival at the block's flip-flops (9,902 on
+``clk``, 80 on ``clk_reg``) after the clock pin, on the extracted layout
+without derate (run R4, from ``scripts/clock_report.py``).
 
 ====== =========== ======== ========= ======== ========
 Corner Clock       Min (ns) Mean (ns) Max (ns) Spread
 ====== =========== ======== ========= ======== ========
-Slow   ``clk``     2.544    3.128     3.947    1.403
-Slow   ``clk_reg`` 0.457    0.467     0.473    0.016
-Fast   ``clk``     1.104    1.372     1.743    0.639
-Fast   ``clk_reg`` 0.196    0.205     0.212    0.016
+Slow   ``clk``     1.908    2.346     2.849    0.941
+Slow   ``clk_reg`` 0.597    0.610     0.620    0.023
+Fast   ``clk``     0.861    1.035     1.342    0.481
+Fast   ``clk_reg`` 0.257    0.270     0.281    0.024
 ====== =========== ======== ========= ======== ========
 
-The SRAM clock pins lead their wrapper registers on purpose and see the clock
-at 1.94 to 2.67 ns (slow) and 0.85 to 1.13 ns (fast) (run R2).
+The ``clk`` tree misses the specification's targets of 0.35 ns spread and
+2.20 ns latest arrival at the slow corner, and of 0.20 and 1.20 ns at the
+fast corner. The spread comes from the branch latencies. Registers on the
+ungated trunk arrive from 1.91 ns and those under one decoder clone up to
+2.85 ns (slow). The SRAM clock pins see the clock at 1.225 to 1.794 ns (slow)
+and 0.531 to 0.790 ns (fast) (run R4). The sample and decoder macros lead their wrapper registers
+by 0.545 to 0.759 ns at the slow corner, short of the 0.80 ns target, and the
+input hold of those macros is met by hold buffers instead.
 
-4.2 Insertion delay in the timing models
+4.3 Insertion delay in the timing models
 ----------------------------------------
 
 The Liberty models carry each tree as ``min_clock_tree_path`` and
@@ -369,18 +388,19 @@ clock-to-output arc is referred to the clock pin with the tree included, so
 the chip's clock tree must deliver ``clk`` and ``clk_reg`` to the block's pins
 early by the insertion delay, and a clock tree tool that reads these values
 balances the block against the chip's own sinks. The models built from run
-R2 give the following values (rising edge).
+R4 give the following values (rising edge).
 
 ====== ======================= =======================
 Corner ``clk`` min, max (ns)   ``clk_reg`` min, max (ns)
 ====== ======================= =======================
-Slow   1.636, 3.635            0.353, 0.369
-Typ    1.079, 2.373            0.229, 0.244
-Fast   0.757, 1.642            0.161, 0.177
+Slow   0.988, 2.590            0.460, 0.485
+Typ    0.656, 1.750            0.297, 0.318
+Fast   0.459, 1.255            0.208, 0.231
 ====== ======================= =======================
 
 These are the model writer's figures. They do not match the flip-flop
-arrivals of section 4.1 (for example 3.635 against 3.947 ns at the slow
+arrivals of section 4.2 (for example 2.590 against 2.849 ns for the latest
+and 0.988 against 1.908 ns for the earliest ``clk`` arrival at the slow
 corner), and the cause has not been traced.
 
 5. Port timing
@@ -408,29 +428,29 @@ Scan chain 7       ``scan_in[7]``, ``scan_out[7]``             ``clk_reg`` 16 of
 Every input is assumed to be driven by an ``sg13g2_buf_4`` (clocks and
 resets included), and every output to see 10 fF. The mean arrivals are
 sign-off's, taken at every register midway between its early and its late
-arrival, and are given in the next table (run R2).
+arrival, and are given in the next table (run R4).
 
 ====== ============== ==================
 Corner ``clk`` (ns)   ``clk_reg`` (ns)
 ====== ============== ==================
-Slow   3.097          0.460
-Typ    1.973          0.293
-Fast   1.352          0.201
+Slow   2.319          0.600
+Typ    1.485          0.384
+Fast   1.017          0.264
 ====== ============== ==================
 
-The registers on port paths lie within 0.455 ns (``clk``) and 0.010 ns
-(``clk_reg``) of the mean at the slow corner in the functional mode (run R2).
+The registers on port paths lie within 0.147 ns (``clk``) and 0.014 ns
+(``clk_reg``) of the mean at the slow corner in the functional mode (run R4).
 The tightest port paths that sign-off recorded in the functional mode are
-given below (run R2).
+given below (run R4).
 
 ================= ==================================== ============================
 Interface         Setup slack, slow (ns)               Hold slack, fast (ns)
 ================= ==================================== ============================
-Input stream      1.50 (inputs), 3.23 (``in_tready``)  0.13 (inputs), 0.12
+Input stream      1.54 (inputs), 3.05 (``in_tready``)  0.22 (inputs), 0.16
                                                        (``in_tready``)
-Output stream     0.17 (``out_tready``), 4.00          0.11 (outputs)
+Output stream     0.79 (``out_tready``), 3.96          0.13 (outputs)
                   (outputs)
-Register port     8.18 (inputs), 10.10 (outputs)       0.125 (inputs), 0.15
+Register port     8.37 (inputs), 10.04 (outputs)       0.125 (inputs), 0.16
                                                        (outputs)
 ================= ==================================== ============================
 
@@ -472,31 +492,30 @@ tester drives the resets directly.
 7. Scan
 =======
 
-Scan is full, with 9,966 scan flip-flops on eight chains (run R2), and no
+Scan is full, with 9,982 scan flip-flops on eight chains (run R4), and no
 chain mixes the clocks. Shifting needs ``test_mode`` and ``scan_en`` high and
 both clocks at 25 MHz. The chains are listed below with their lengths
-(run R2).
+(run R4).
 
 ======= ======================================== =========== ==============
 Chain   Ports                                    Clock       Length
 ======= ======================================== =========== ==============
-0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,413 each
+0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,415 each
         ``scan_out[0]`` to ``scan_out[5]``
-6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,408
+6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,412
 7       ``scan_in[7]``, ``scan_out[7]``          ``clk_reg`` 80
 ======= ======================================== =========== ==============
 
-A full load takes 1,413 shift cycles, 56.5 us at 25 MHz. The project's shift
-simulation on the final netlist passed a 1,477-bit pattern through every
-chain (run R2). Sign-off has two modes, ``func`` and ``shift``, and capture
+A full load takes 1,415 shift cycles, 56.6 us at 25 MHz. The project's shift
+simulation on the final netlist passed a 1,479-bit pattern through every
+chain (run R4). Sign-off has two modes, ``func`` and ``shift``, and capture
 with ``test_mode`` high is not a constrained mode of its own. In functional
 use ``test_mode`` and ``scan_en`` are held at 0 and the scan inputs at a
 constant level.
 
-The shift paths from ``scan_in[1]`` and ``scan_in[2]`` miss hold by
-0.368 ns at the slow corner and 0.190 ns at the fast corner (run R2). Until
-that is mended, the chip's scan data must reach these pins at least 0.37 ns
-after the mean clock arrival of section 5, where the budget allows 0 ns.
+Every scan input meets hold with the budget's minimum delay of 0 ns. The
+tightest is ``scan_in[6]`` with 0.369 ns at the slow corner and 0.113 ns at
+the fast corner (run R4).
 
 The timing models carry no arcs from the scan inputs, whose paths are false
 in the functional mode. Shift timing at the chip therefore uses the netlist,
@@ -524,14 +543,14 @@ A start that meets a descriptor in the same cycle, or any start while the
 block is busy, is refused and sets ``BIST_REFUSED``. While the test runs
 ``in_tready`` is low, and the test leaves the memories' contents undefined.
 The bench's self-test run passed on the final netlist from random and
-all-ones start states (run R2). The test's power was not measured on its own.
+all-ones start states (run R4). The test's power was not measured on its own.
 
 9. Pass-cap bit
 ===============
 
 ``CONTROL`` bit 1 (``PASS_CAP``) limits every window to its first pass. It is
 added to the final database as a metal-only change on spare cells. In the
-frozen design, run R2 included, bit 1 reads as 0 and ignores writes
+frozen design, run R4 included, bit 1 reads as 0 and ignores writes
 (``plan.rst``, section 8.3). After the change it behaves as follows.
 
 ================================================== ===================================

@@ -247,3 +247,64 @@ the plan's figures. The decoder's SISO units still spread into the strip
 south of ``metric1`` (``runs/pusch_units.png``), and no placement region
 holds them beside their banks. The fill's coupling is bounded on R2's layout
 only, and is not in the timed parasitics.
+
+8. Hand-off views (run R4)
+==========================
+
+The views that ``make views`` wrote from R4's database were read back once.
+The abstract was read into OpenROAD with the kit's technology LEF. Each
+Liberty model was read into OpenSTA in its own session and linked with a top
+netlist that instantiates ``pusch`` with the ports of ``verilog/pusch.v``,
+and a few port paths were timed through it. The following table lists what
+was read and what was found.
+
+=================== ================ ==============================================
+View                Read             Found
+=================== ================ ==============================================
+``pusch.lef``       Outline          3,000.96 x 1,515.78 um, class BLOCK, no
+                                     symmetry
+``pusch.lef``       Signal pins      183, all 0.30 x 1.00 um and on the 0.48 and
+                                     0.42 um grid: north 97 (49 Metal2, 48 Metal4,
+                                     0.96 um apart), west 51 and east 35 (Metal3,
+                                     2.52 um apart), south none. Every position
+                                     is that of R2
+``pusch.lef``       Supply pins      Five 5 x 5 um TopMetal1 ports for each rail,
+                                     centred on the taps of ``power_taps.json``
+``pusch.lef``       Obstructions     Metal1 to TopMetal1 over the whole outline,
+                                     TopMetal2 open
+``pusch_*.lib``     Pins and link    The same 185 pins as the abstract (VDD and
+                                     VSS included), linked to the netlist's 183
+                                     ports at every corner without a warning
+``pusch_*.lib``     Area             4,022,862 um2 at every corner, near the sum of
+                                     all instances with fill (4,019,595 um2) and
+                                     not the outline (4,548,795 um2)
+``pusch_*.lib``     Arcs             253 at every corner: 88 setup, 85 hold, 76
+                                     clock-to-output and 4 clock-tree arcs, 146 on
+                                     ``clk`` and 103 on ``clk_reg``
+``pusch_*.lib``     Pins without     ``scan_in``, ``scan_en``, ``test_mode`` and
+                    arcs             ``reg_wdata[31:24]``, which reach no cell of
+                                     the netlist. ``rst_n`` and ``rst_reg_n`` have
+                                     setup arcs only
+``pusch_*.lib``     Clock-tree paths ``clk`` 0.988 and 2.590 ns (slow), 0.656 and
+                                     1.750 ns (typical), 0.459 and 1.255 ns (fast),
+                                     ``clk_reg`` 0.460 and 0.485, 0.297 and 0.318,
+                                     0.208 and 0.231 ns (minimum and maximum,
+                                     rising)
+=================== ================ ==============================================
+
+OpenSTA applies the minimum clock-tree path as a macro clock tree delay. At
+the slow corner the input setup check from ``in_tdata[0]`` read as follows.
+
+.. code-block:: text
+
+     8.14    8.14 ^ u_pusch/clk (pusch)
+    -0.99    7.15   macro clock tree delay
+     0.94    8.09   library setup time
+
+The model's ``clk`` tree runs from 0.988 to 2.590 ns at the slow corner,
+while the flip-flops see 1.908 to 2.849 ns in ``clock_report.py``, and the cause has
+not been traced. The GDS, the SPEF files, ``pusch_supply.v`` and the resolved
+SDC were not read back, and the models' arc values were not compared with
+sign-off's port slacks. ``reports/current_density`` in the views comes from
+the clone's older ``current_density.py``, which failed on Metal1 links, and
+the committed script's result stands in section 6.
