@@ -117,6 +117,18 @@ Metal2 minimum-area, 207,170 Metal3 shorts), against 19,815 for the full
 route, and the trial was stopped. The cause is not found, so the stage
 keeps the full route.
 
+Two further trials (R4c) ran a second repair round, ``flow/touchup.tcl`` of
+commit 7357a28, on R4's repaired database (``6_1_fill.odb``, then
+``6_final.odb``). It split five signal nets over the fanout limit, repaired
+15 slew and 14 capacitance pins and hold, and marked 271 nets to route
+again. After its edits (fillers removed, new cells legalized) the same
+check found 2,012 wires that the router's reader would refuse, and the
+router's first pass passed 153,780 violations at 30% in both trials, which
+were stopped. The metal-only ECO, which removes no filler and places no
+cell, found no such wire on the same database and routed its 23 touched
+nets with 277 violations in the first pass. Which of the touch-up's edits
+makes the router misread the database is not found.
+
 4. Metal fill
 =============
 
