@@ -156,3 +156,32 @@ Not run on the ECO: ``make eco-final`` (final report, stream and fill),
 steps in the patched tree), timing, ``rtl``, routing, DRC and LVS in
 sign-off. The equivalence check can pass only on a database of the current
 RTL, such as run R4's.
+
+5. On run R4's database
+=======================
+
+``make eco-db NUM_CORES=8``, ``make eco-synth`` and ``make eco-final`` ran
+on a copy of run R4's final database (``base/6_final.odb``). The queries
+found an address decode of two inverted terms (``_110105_``, ``_109898_``),
+the write term ``_111027_`` and the READ exit load ``_220518_/A``. The
+following table lists the spare cells used.
+
+=================================================== ============== =============
+Spare cell (run R4)                                 Function       Distance (um)
+=================================================== ============== =============
+``spare_g18_nand2``                                 address decode 11.8
+``spare_g18_nor2``                                  CONTROL write  38.3
+``spare_g18_mux2``                                  read-back      24.5
+``spare_g94_nor2``                                  OR, inverted   99.1
+``spare_g94_inv1``                                  OR             3.1
+``spare_g94_flop0``, now ``registers.set_pass_cap`` shadow copy    14.9
+``spare_g94_mux2``                                  shadow load    3.9
+``spare_g6_mux2``                                   pass_cap load  127.8
+``spare_g6_flop1``, now ``registers.pass_cap``      register       7.7
+=================================================== ============== =============
+
+The script touched 23 nets and removed 16 wires. The router's passes read
+277, 170, 168 and then 0 violations, in 12 minutes 45 seconds at eight
+threads, and ``check_antennas`` found none.
+
+SIGNOFF_ECO
