@@ -184,4 +184,39 @@ The script touched 23 nets and removed 16 wires. The router's passes read
 277, 170, 168 and then 0 violations, in 12 minutes 45 seconds at eight
 threads, and ``check_antennas`` found none.
 
-SIGNOFF_ECO
+``signoff run signoff/pusch_eco.toml -j 10`` then ran in full from the
+patched tree (``build/eco/tree``) on the ECO's database, in both modes. The
+verdict was SIGNOFF FAIL with 25 checks passed. The following table gives
+the results that differ from run R4's or that only the ECO has.
+
+=============================== ===============================================================
+Check                           Result
+=============================== ===============================================================
+``equiv``, ``rtl``              pass: the ECO's netlist equals the patched RTL's synthesis and
+                                the patched RTL
+``frozen``                      pass, 8 of 8: ports, pins, outline, placement, clock tree and
+                                base layers kept; the exceptions are the rewired spares
+``gatesim``                     24 of 24 on both netlists, ``test=pass_cap`` included
+``goals``                       pass, 4 of 4: capped status latency 12,003 cycles (goal 12,500),
+                                status latency 40,075 cycles (48,000)
+``routing``, ``antenna``,       pass
+``lvs``
+``slack``                       hold -0.033 ns at the fast corner, R4's endpoint; setup met
+``electrical``                  R4's 4 slew and 4 capacitance pins, and ``place32063/X`` with
+                                9 loads against 8: the shadow load's MUX2 select went on a copy
+                                of ``pkt_start`` that already had 8
+``clocks``                      R4's 218.3 ps at six spare flip-flops
+``drc``                         TM2.c only
+``record``                      error: the run was made without ``--record``, so
+                                ``runs/signoff.csv`` has no row for ``pusch_eco``
+``lock``                        not applicable: the patched tree has no lock beside it
+=============================== ===============================================================
+
+On the ECO's netlist ``scripts/scan_shift_sim.py`` passed (8 chains, 9,982
+flip-flops, no error) and ``scripts/reset_sim.py`` passed.
+``scripts/clock_report.py`` gave R4's figures (skew 0.941 ns, latest arrival
+2.849 ns, slow) and failed as on R4, and ``scripts/current_density.py``
+passed on the ECO's IR results.
+
+The script must take a copy of a net with room under the fanout limit, and
+the ECO's sign-off must run with ``--record`` and with the lock compared.

@@ -45,9 +45,13 @@ utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
 The pass cap (CONTROL bit 1) is specified (plan 8.3, interface 5.2 to 6.3),
 reviewed (`doc/design_review.rst` section 5) and written as a patch in
 `eco/` with its bench run; the metal-only ECO on spare cells
-(`flow/eco_pass_cap.tcl`) is checked on run R3's database
-(`runs/eco_pass_cap.rst`). Its sign-off on R4's database
-(`signoff/pusch_eco.toml`) and release 1.0 are not done.
+(`flow/eco_pass_cap.tcl`) was applied to run R4's database with nine
+spare cells and an incremental route of 23 nets (`runs/eco_pass_cap.rst`).
+Its own sign-off (`signoff/pusch_eco.toml`, with a `[frozen]` table) gave
+SIGNOFF FAIL with 25 checks passed: equivalence with the patched RTL,
+frozen, gate simulation with the capped run and the capped latency goal
+(12,003 of 12,500 cycles) pass; R4's hold, electrical and clock slew misses
+remain, with one fanout miss that the ECO added. Release 1.0 is not made.
 
 The following table compares the targets with run R4's results.
 
