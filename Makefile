@@ -141,7 +141,24 @@ CLOCK_LIMITS  := --min-lead-slow 0.80 --min-lead-fast 0.35 --max-skew-slow 0.35 
                --max-insertion-slow 2.20 --max-insertion-fast 1.20
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
+# The frozen design's sign-off and the ECO's build and sign-off run side by
+# side, each with half the cores, since the DRC decks take most of an hour on
+# one thread. The hand-off views follow from the ECO database.
+BASE_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+SIDE_JOBS = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+
 signoff: $(STAMPS)/fill.done
+	status=0; \
+	$(MAKE) --no-print-directory base-signoff NUM_CORES=$(BASE_JOBS) > build/base_signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff ECO_JOBS=$(SIDE_JOBS) || status=1; \
+	wait $$base || status=1; \
+	cat build/base_signoff.log; \
+	$(MAKE) --no-print-directory eco-record || status=1; \
+	$(MAKE) --no-print-directory views NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
+
+.PHONY: base-signoff
+base-signoff: $(STAMPS)/fill.done
 	status=0; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --record || status=1; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only power --out build/signoff/pass_power \
@@ -154,7 +171,7 @@ signoff: $(STAMPS)/fill.done
 	    --spef-fast build/signoff/pusch/parasitics/fast_1p32V_m40C.spef \
 	    $(CLOCK_LIMITS) --out build/clock_report/final || status=1; \
 	$(PYTHON) scripts/current_density.py --ir-dir build/signoff/pusch/ir --odb $(RESULTS)/6_final.odb \
-	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density || status=1; \
+	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density/base || status=1; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.odb runs/pusch_final.png || status=1; \
 	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.odb runs/pusch_units.png || status=1; \
 	exit $$status
@@ -190,4 +207,4 @@ clean:
 # ------------------------------------------------------------------------------
 # Hand-off views and the pass-cap change
 # ------------------------------------------------------------------------------
-include flow/views.mk eco/eco.mk
+include eco/eco.mk flow/views.mk

@@ -57,3 +57,51 @@ eco-final: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	$(PYTHON_EXE) scripts/metal_fill.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO database
+# ------------------------------------------------------------------------------
+# The configuration's paths are the tree's, so it runs there and records its
+# figures in the tree. Its rows then join the frozen design's in
+# runs/signoff.csv. The lock is compared from the project's root, where the
+# configuration is the same file.
+ECO_SIGNOFF := build/signoff/pusch_eco
+ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_JOBS    ?= $(NUM_CORES)
+
+.PHONY: eco-build eco-signoff eco-checks eco-record
+
+eco-build:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory eco-synth NUM_CORES=$(ECO_JOBS)
+	$(MAKE) --no-print-directory eco-db NUM_CORES=$(ECO_JOBS)
+	$(MAKE) --no-print-directory eco-final NUM_CORES=$(ECO_JOBS)
+
+eco-signoff: eco-build
+	status=0; \
+	signoff run signoff/pusch_eco.toml -j $(ECO_JOBS) --only lock --out build/signoff/pusch_eco_lock || status=1; \
+	(cd $(ECO_TREE) && signoff run signoff/pusch_eco.toml -j $(ECO_JOBS) --record) || status=1; \
+	(cd $(ECO_TREE) && signoff run signoff/pusch_eco.toml -j $(ECO_JOBS) --only power --out build/signoff/pusch_eco_pass_power \
+	    -D power_from=da_pass_start_ns -D power_to=da_pass_end_ns) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Outline, pins, macros and placement are held to the frozen design's by the
+# configuration's [frozen] table, so the floorplan script is not repeated.
+eco-checks:
+	status=0; \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_NETLIST) --work build/sims/eco_scan_shift || status=1; \
+	$(PYTHON) scripts/reset_sim.py --netlist $(ECO_NETLIST) --work build/sims/eco_reset || status=1; \
+	$(PYTHON) scripts/clock_report.py --odb $(ECO_RESULTS)/6_final.odb --sdc $(ECO_RESULTS)/6_final.sdc \
+	    --spef-slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    --spef-fast $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    $(CLOCK_LIMITS) --out build/clock_report/eco || status=1; \
+	$(PYTHON) scripts/current_density.py --ir-dir $(ECO_SIGNOFF)/ir --odb $(ECO_RESULTS)/6_final.odb \
+	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density/eco || status=1; \
+	exit $$status
+
+# Run once both sign-offs have recorded.
+eco-record:
+	test -f $(ECO_TREE)/runs/signoff.csv
+	{ grep -v '^pusch_eco,' runs/signoff.csv; grep '^pusch_eco,' $(ECO_TREE)/runs/signoff.csv; } > build/signoff.csv
+	mv build/signoff.csv runs/signoff.csv

@@ -26,9 +26,11 @@ global_route -start_incremental
 source flow/clock_fanout.tcl
 pusch::split_clock_fanout 8 eco_clock_split
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+# The full reroute below moved slack by up to 0.07 ns and slew by 6% on run
+# R4, which ended at -0.036 ns of hold with a hold margin of 0.03 ns here.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.10
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
 
@@ -79,7 +81,10 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Extraction drops the router's patch wires (minimum-area patches), so the
 # database is written before it.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# 6_1_fill.odb is a copy, which the spare repair that follows rewrites from
+# 6_1_eco.odb.
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+file copy -force $::env(RESULTS_DIR)/6_1_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
 
 read_extracted $objects/eco_final
 report_state "after ECO"

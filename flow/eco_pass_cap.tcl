@@ -99,17 +99,31 @@ proc copies {net} {
   return $found
 }
 
+# A copy already at the Liberty fanout limit of 8 takes no further load.
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc nearest_copy {net point} {
   lassign $point x y
   set best {}
   foreach copy [copies $net] {
     set source [driver $copy]
-    if {$source eq "NULL"} continue
+    if {$source eq "NULL" || [load_count $copy] >= 8} continue
     lassign [center [$source getInst]] cx cy
     set distance [expr {hypot($cx - $x, $cy - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance $copy]
     }
+  }
+  if {$best eq {}} {
+    utl::error FLW 950 "Every copy of [$net getName] is at the fanout limit."
   }
   return [lindex $best 1]
 }

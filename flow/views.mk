@@ -2,11 +2,13 @@
 # views.mk
 # Hand-off views of the final database
 # ==============================================================================
-# The views are taken from the filled layout and from the sign-off run, so
-# make signoff must have run first. A missing input stops the target.
+# The views are taken from the ECO database's filled layout and from its
+# sign-off run, so make eco-signoff must have run first. A missing input stops
+# the target.
 
 VIEWS         := build/views
-SIGNOFF_DIR   := build/signoff/pusch
+VIEWS_RESULTS := $(ECO_RESULTS)
+SIGNOFF_DIR   := $(ECO_SIGNOFF)
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES   := func shift
 
@@ -36,7 +38,7 @@ views: $(VIEWS_FILES) views-reports
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
-$(VIEWS)/gds/pusch.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/gds/pusch.gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -44,9 +46,9 @@ $(VIEWS)/gds/pusch.gds: $(RESULTS)/6_final.gds
 # Abstract and netlists
 # ------------------------------------------------------------------------------
 $(VIEWS)/lef/pusch.lef $(VIEWS)/verilog/pusch.v $(VIEWS)/verilog/pusch_supply.v &: \
-        $(RESULTS)/6_final.odb flow/views_abstract.tcl
+        $(VIEWS_RESULTS)/6_final.odb flow/views_abstract.tcl
 	@mkdir -p $(VIEWS)/lef $(VIEWS)/verilog $(VIEWS)/work
-	VIEWS_ODB=$(RESULTS)/6_final.odb \
+	VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
 	VIEWS_LEF=$(VIEWS)/lef/pusch.lef \
 	VIEWS_NETLIST=$(VIEWS)/verilog/pusch.v \
 	VIEWS_NETLIST_SUPPLY=$(VIEWS)/verilog/pusch_supply.v \
@@ -65,10 +67,10 @@ $(VIEWS)/work/func_undriven.sdc $(VIEWS)/work/pusch_undriven.sdc &: constraints/
 	    > $(VIEWS)/work/func_undriven.sdc
 	! grep -n set_driving_cell $(VIEWS)/work/func_undriven.sdc $(VIEWS)/work/pusch_undriven.sdc
 
-$(VIEWS)/lib/pusch_%.lib: $(RESULTS)/6_final.odb $(SIGNOFF_DIR)/parasitics/%.spef \
+$(VIEWS)/lib/pusch_%.lib: $(VIEWS_RESULTS)/6_final.odb $(SIGNOFF_DIR)/parasitics/%.spef \
         $(VIEWS)/work/func_undriven.sdc flow/views_timing.tcl
 	@mkdir -p $(@D)
-	VIEWS_ODB=$(RESULTS)/6_final.odb \
+	VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
 	VIEWS_CORNER=$* \
 	VIEWS_STDCELL_LIB=$(STDCELL_LIBS)/sg13g2_stdcell_$*.lib \
 	VIEWS_SRAM_LIBS=$(SRAM_LIBS) \
@@ -115,5 +117,5 @@ views-reports:
 	    done; \
 	done
 	cp $(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VSS.log $(VIEWS)/reports/ir/
-	cp build/current_density/current_density.txt build/current_density/current_density.json \
+	cp build/current_density/eco/current_density.txt build/current_density/eco/current_density.json \
 	    $(VIEWS)/reports/current_density/
