@@ -567,12 +567,19 @@ after it. The structure is as follows.
   main tree, lone spares were clustered with registers up to 500 um away.
 * The builder balances the latencies of all branches of a clock by delay
   buffers at the branch roots.
+* A flip-flop more than 300 um from its clock driver is moved, with every
+  such flip-flop within 100 um of it, behind a buffer at their centre. The
+  builder's topology for sparse sinks otherwise hangs spare flip-flops on
+  trunk nets whose buffer stands 350 to 480 um away (run R4).
 
 Each gated macro gets a clone of its gate beside its clock pins, with the
 gate's enable and test enable. The clone is clocked through one buffer from
-the trunk three buffer levels above the gate, so the macro sees its clock
+the trunk four buffer levels above the gate, so the macro sees its clock
 ahead of its wrapper registers by those levels and by the gate's own branch.
-An ungated macro hangs on its net through one buffer at the macro.
+An ungated macro hangs on its net through one buffer at the macro. On run
+R4's placement, three levels gave 1 of 12 macros the lead below and four
+levels gave 8 of 12. The sample banks stay short, because their first
+wrapper registers are on the ungated trunk, which is the earliest branch.
 
 The targets below are held by ``scripts/clock_report.py`` on the final
 layout at both corners, with arrivals from the extracted parasitics and
@@ -609,11 +616,13 @@ and hold with a margin of 0.10 ns are repaired again, and the repaired
 placement is routed afresh. After detailed routing the repair stage
 (``flow/eco.tcl``) reads the routed database, extracts it with the kit's
 nominal rules and times it with the capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast corner, as sign-off does. It fixes slew,
-capacitance and fanout, then setup with a margin of 0.05 ns and hold with a
-margin of 0.03 ns. The incremental global route brings the guides up to date,
-every signal net is routed again from them, and up to three antenna rounds
-follow.
+corner and by 0.88 at the fast corner, as sign-off does. It fixes slew and
+capacitance with a margin of 20% and fanout, then setup and hold, each with
+a margin of 0.10 ns. The incremental global route brings the guides up to
+date, every signal net is routed again from them, and up to three antenna
+rounds follow. On run R4 that reroute moved the worst setup slack from
++0.30 to +0.04 ns and the worst hold slack from +0.03 to -0.04 ns, which
+sets the margins.
 
 Metal fill is added to the stream on the filler datatypes of Metal2 to
 Metal5 and TopMetal1 (``scripts/metal_fill.py``), so the database and its
