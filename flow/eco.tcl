@@ -12,8 +12,38 @@ set reports $::env(REPORTS_DIR)
 
 source flow/route_lib.tcl
 
-read_extracted $objects/eco_routed
+read_extracted_apart 5_route.odb 5_route.sdc $objects/eco_routed
 report_state "routed"
+
+# ------------------------------------------------------------------------------
+# Cells and nets before repair
+# ------------------------------------------------------------------------------
+proc inst_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set ::before_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} continue
+  dict set ::before_insts [$inst getName] [inst_state $inst]
+}
+set ::before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set ::before_nets [$net getName] [net_pins $net]
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -26,30 +56,51 @@ global_route -start_incremental
 source flow/clock_fanout.tcl
 pusch::split_clock_fanout 8 eco_clock_split
 
-# The full reroute below moved slack by up to 0.07 ns and slew by 6% on run
-# R4, which ended at -0.036 ns of hold with a hold margin of 0.03 ns here.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
 
+# ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+# A net is routed again where its pins changed or where one of its cells was
+# added, moved, flipped or resized. Every other wire stays as routed.
+proc touched_nets {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_insts $name] && [dict get $::before_insts $name] eq [inst_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+      lappend touched $name
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+set touched [touched_nets]
+puts "ECO: [llength $touched] nets touched, [remove_wires $touched] wires removed"
+set misread [misread_wires]
+puts "ECO: [remove_wires $misread] wires that the router would misread removed"
 global_route -end_incremental
+
+# Diodes join nets that may still hold their wires.
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
-
-# Every signal net is routed again from its guides, which the incremental
-# global route has brought up to date. Routing only the nets that the repair
-# touched, after removing the wires that the router's reader refuses
-# (route_lib.tcl), ended the first pass with 607,718 violations on run R4's
-# database, against 19,815 for the full route.
-set wired {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend wired [$net getName]
-  }
-}
-puts "ECO: [remove_wires $wired] wires removed"
+set touched [touched_nets]
+puts "ECO: [llength $touched] nets touched with diodes, [remove_wires $touched] more wires removed"
 
 # ------------------------------------------------------------------------------
 # Decap, routing and antennas
@@ -66,6 +117,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas
   detailed_placement
+  puts "ECO: antenna round $round, [remove_wires [touched_nets]] wires removed"
   filler_placement -prefix FILLER_ $decap
   global_connect
   route_eco {*}$route_args
@@ -79,12 +131,10 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-# Extraction drops the router's patch wires (minimum-area patches), so the
-# database is written before it.
-# 6_1_fill.odb is a copy, which the spare repair that follows rewrites from
-# 6_1_eco.odb.
+# 6_1_fill.odb is a copy, which a later repair on spare cells may rewrite
+# from 6_1_eco.odb.
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
 file copy -force $::env(RESULTS_DIR)/6_1_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
 
-read_extracted $objects/eco_final
+read_extracted_apart 6_1_eco.odb 5_route.sdc $objects/eco_final
 report_state "after ECO"

@@ -20,6 +20,25 @@ proc read_extracted {stem} {
   }
 }
 
+# Extraction rewrites the wires that it reads. It drops the router's patches
+# and leaves turns onto extended points (2,012 wires on run R4's database),
+# which the router then misreads, so that a local route after it ended with
+# 607,718 violations. A database that is routed again is therefore extracted
+# by a second process, and this one only reads the SPEF.
+proc read_extracted_apart {odb sdc stem} {
+  set script [open $stem.tcl w]
+  puts $script [join [list {source $::env(SCRIPTS_DIR)/load.tcl} \
+                           "load_design $odb $sdc" \
+                           {source flow/route_lib.tcl} \
+                           "read_extracted $stem"] \n]
+  close $script
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) $stem.tcl \
+      >& $stem.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+
 proc report_state {title} {
   puts "== $title"
   report_worst_slack -max
@@ -43,8 +62,45 @@ proc remove_wires {names} {
   return $count
 }
 
+# The router's reader joins the start of one segment to the end of the next
+# where a path turns onto a point with an extension, and takes the wire as
+# non-orthogonal (DRT-1010).
+proc turns_onto_extension {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set points {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+      if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 3} {
+        lassign [lindex $points end-2] x0 y0
+        lassign [lindex $points end] x2 y2
+        if {$x0 != $x2 && $y0 != $y2} {
+          return 1
+        }
+      }
+    } elseif {$op ni [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_ITERM \
+                           $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE $odb::dbWireDecoder_RECT]} {
+      set points {}
+    }
+  }
+  return 0
+}
+
+proc misread_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [turns_onto_extension $net]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Any wire that the router still refuses (DRT-1010) names a net whose wire is
-# removed before the routing starts again, at most three times.
+# removed before the routing starts again, at most three times. A pin without
+# access (DRT-1231), which can appear on a net that was not touched, takes the
+# wires of every net of its cell.
 proc route_eco {args} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
@@ -56,6 +112,18 @@ proc route_eco {args} {
     set names {}
     foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
       lappend names [string map [list \\ ""] $name]
+    }
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} $text] {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [file dirname [string map [list \\ ""] $pin]]]
+      }
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
     }
     if {$names eq {}} {
       error $message
