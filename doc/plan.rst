@@ -614,15 +614,25 @@ runs on placement estimates with a hold margin of 0.08 ns. On a global route
 (``flow/grt_repair.tcl``) slew, capacitance, setup with a margin of 0.25 ns
 and hold with a margin of 0.10 ns are repaired again, and the repaired
 placement is routed afresh. After detailed routing the repair stage
-(``flow/eco.tcl``) reads the routed database, extracts it with the kit's
-nominal rules and times it with the capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast corner, as sign-off does. It fixes slew and
-capacitance with a margin of 20% and fanout, then setup and hold, each with
-a margin of 0.10 ns. The incremental global route brings the guides up to
-date, every signal net is routed again from them, and up to three antenna
-rounds follow. On run R4 that reroute moved the worst setup slack from
-+0.30 to +0.04 ns and the worst hold slack from +0.03 to -0.04 ns, which
-sets the margins.
+(``flow/eco.tcl``) reads the routed database and the parasitics that a
+second process extracted from it with the kit's nominal rules, and times it
+with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the
+fast corner, as sign-off does. It fixes slew and capacitance with a margin
+of 20% and fanout, then setup and hold, each with a margin of 0.10 ns. Only
+the nets whose pins changed, or whose cells were added, moved or resized,
+lose their wires. The incremental global route gives them guides, diodes
+are added where their antenna ratio needs it, and the detailed router routes
+them while every other wire stays.
+
+Extraction is kept out of the routing session because it rewrites the
+wires that it reads. It leaves turns onto extended points (2,012 wires on
+run R4's database), which the router's reader takes as non-orthogonal, and
+a local route after an extraction in the same session ended its first pass
+with 607,718 violations (trial R4b). Until this was found, the stage routed
+every signal net again from its guides. On run R4 that full reroute moved
+the worst setup slack from +0.30 to +0.04 ns and the worst hold slack from
++0.03 to -0.04 ns, and it left 4 slew and 4 capacitance pins over their
+limits.
 
 Metal fill is added to the stream on the filler datatypes of Metal2 to
 Metal5 and TopMetal1 (``scripts/metal_fill.py``), so the database and its
