@@ -220,3 +220,6 @@ passed on the ECO's IR results.
 
 The script must take a copy of a net with room under the fanout limit, and
 the ECO's sign-off must run with ``--record`` and with the lock compared.
+
+Both were done for run R5, whose ECO and its sign-off are recorded in
+``r5.rst``, section 5.

@@ -28,11 +28,14 @@ R2   frozen RTL, names kept, ECO, fill GDS              -0.73     -4.42     -0.3
 R3   as R2, repair stage rerun         GDS              -0.73     --        --     0          0     as R2
 R4   no constant registers, fitted     GDS              +0.04     0         -0.036 0          0     2970 x 1486, 1.38 mm2
      RC, global-route repair, tree
+R5   as R4, local repair after       GDS, ECO         +0.049    0         +0.100 0          0     2970 x 1486, 1.37 mm2
+     routing, release 1.0
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
 project's path listing on the saved database. The records in
 ``placement.rst`` give the causes and fixes up to P6, ``route.rst``
-gives run R1, ``r2.rst`` runs R2 and R3, and ``r4.rst`` run R4 and its
-trial R4b. Cell area is the standard-cell area after placement (P1 to P6)
-or after routing, before decap and fill (R1 to R4).
+gives run R1, ``r2.rst`` runs R2 and R3, ``r4.rst`` run R4 and its
+trials R4b and R4c, and ``r5.rst`` run R5, the release run, with its trial
+R5a. Cell area is the standard-cell area after placement (P1 to P6)
+or after routing, before decap and fill (R1 to R5).
