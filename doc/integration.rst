@@ -19,10 +19,11 @@ scan pins. The block holds twelve SRAM macros and its own power grid, and it
 is fed only through five TopMetal1 taps per rail. What is seen at the ports
 and registers is specified in ``interface.rst``.
 
-The block is not signed off. Measured figures below come from run R4
-(``runs/r4.rst``), the run of record, and each is marked with it. Every open
-item stands in ``signoff/pending``, and section 1.4 lists those that reach
-the chip.
+The block is not signed off. Measured figures below come from run R5
+(``runs/r5.rst``), the run of release 1.0, and each is marked with it. They
+are those of the pass-cap ECO database (section 9), from which the hand-off
+views are written. Every open item stands in ``signoff/pending``, and
+section 1.4 lists those that reach the chip.
 
 1.1 Outline
 -----------
@@ -70,11 +71,12 @@ requires.
 ---------
 
 ``make views`` writes the hand-off views to ``build/views/``. It takes the
-final database and filled GDS of the flow and the parasitics, constraints
-and reports of the sign-off run, so it runs after ``make signoff`` in the
-same checkout, and it stops if any input is missing. The files are listed
-below, with CORNER one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``.
+final database and filled GDS of the pass-cap ECO and the parasitics,
+constraints and reports of the ECO's sign-off run, so it runs after
+``make signoff`` (which builds and signs off the ECO) in the same checkout,
+and it stops if any input is missing. ``make signoff`` ends by running it.
+The files are listed below, with CORNER one of ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 ============================= ==================================================
 File under ``build/views/``   Contents
@@ -103,24 +105,26 @@ arrival (section 5), while the resolved files stand alone.
 1.4 Open items at the chip
 --------------------------
 
-The open items of run R4 that the chip sees are listed below.
+The open items of run R5 that the chip sees are listed below.
 
 =================== ========================================= ==================================
-Item                Figure (run R4)                           Effect at the chip
+Item                Figure (run R5)                           Effect at the chip
 =================== ========================================= ==================================
-Core hold           -0.036 ns (fast), one internal endpoint   One internal path misses hold
-                    in each mode
-Clock insertion     2.849 ns (slow) and 1.342 ns (fast)       The chip must deliver the clocks
-delay               against 2.20 and 1.20 ns                  earlier than planned (section 4.3)
+Clock insertion     2.640 ns (slow) against 2.20 ns, and      The chip must deliver the clocks
+delay               1.165 ns (fast) against 1.20 ns, met      earlier than planned (section 4.3)
+Antenna             Ratio 417 against 200 on Metal3 at        Reported by the chip's antenna
+                    ``_133013_/A1`` (net ``net32067``, one    check of the merged GDS
+                    of the nets that the ECO rerouted)
 TopMetal2 density   TM2.c, no TopMetal2 in the block          Met by the chip (section 3.4)
 =================== ========================================= ==================================
 
-Setup is met at every corner (+0.043 ns at the slow corner), and the scan
-inputs meet hold (section 7). TM2.c is the only marker of the filled GDS.
-The block's other open items stay inside it: four pins over their slew
-limit and four over their capacitance limit at the slow corner, the clock
-slew of six spare flip-flops, the register skew and the SRAM clock lead
-(section 4.2).
+Setup and hold are met at every corner in both modes, with +0.051 ns of
+setup at the slow corner and +0.100 ns of hold at the fast corner, and the
+scan inputs meet hold (section 7). The hold miss of run R4 is gone. TM2.c is
+the only DRC marker of the filled GDS. The block's other open items stay
+inside it: 29 pins over their slew limit and 4 over their capacitance limit
+at the slow corner, the register skew and the lead of three SRAM macros over
+their wrapper registers (section 4.2).
 
 2. Placement
 ============
@@ -140,7 +144,7 @@ nearest to 1/6, 1/2 and 5/6 of the width on the north edge and to 1/4 and
 VSS strap lies 25 um west of a VDD strap, so the taps are not symmetric about
 the block's north-south centre line. The following table gives the tap
 positions along the edges in each orientation, in the block's frame
-(run R4).
+(run R5).
 
 ============ ====== ============================ =====================
 Orientation  Rail   North edge, x (um)           South edge, x (um)
@@ -165,7 +169,7 @@ would land on the wrong rail. They need a strap pattern of their own.
 -------------------------
 
 Inside the outline the block keeps a margin of about 13 to 15 um that holds
-no cell and no supply metal below TopMetal1 (run R4). Only the signal pins
+no cell and no supply metal below TopMetal1 (run R5). Only the signal pins
 with their wires and the TopMetal1 straps reach the outline, the straps on
 the north and south edges only. The chip needs no margin of its own for the
 grid, because the obstruction of TopMetal1 already keeps the chip's
@@ -174,7 +178,7 @@ TopMetal1 at its spacing (1.64 um) from the straps.
 The halo is set by the pins. Each bundle leaves its edge straight on its own
 layer and must then turn onto the crossing direction, which takes one track
 a wire spread over the two layers of that direction. The chip's cells are
-kept out of that band, as derived below (pins from the abstract of run R4).
+kept out of that band, as derived below (pins from the abstract of run R5).
 
 ====== ============================ ======= ====================================
 Edge   Pins                         Halo    Tracks to turn the bundle
@@ -199,7 +203,7 @@ an ``sg13g2_buf_4`` at every input and 10 fF at every output.
 
 Every signal pin is 0.30 um wide and 1.00 um deep at the outline. The table
 gives the pin centres along their edge in the block's frame (R0), taken from
-the abstract of run R4. In a bus, bit i lies at the first position plus i
+the abstract of run R5. In a bus, bit i lies at the first position plus i
 times the step, and on the north edge the even bits are on the first layer
 named.
 
@@ -249,31 +253,32 @@ separate shapes, one for each rail. TopVia2 goes onto the taps only, because
 TopMetal1 elsewhere carries the straps of both rails and floating fill.
 
 The following table gives the tap centres and the current each tap carries
-at the measured power and at 1.25 times it (run R4). The currents are those
-of sign-off's static IR solution, read as the current in the strap segment
-that ends at each tap. Their sum is within 0.1 mA of the sweep power divided
-by the supply (99.8 mW at 1.2 V). Two instances draw twice the total.
+at the measured power and at 1.25 times it (run R5). The currents are those
+of sign-off's static IR solution, read from each rail's solved branch
+currents as the current in the TopMetal1 strap segment that ends at the tap
+centre. Their sum is within 0.1 mA of the sweep power divided by the supply
+(99.1 mW at 1.2 V, 82.6 mA). Two instances draw twice the total.
 
 ====== ====== ========== ========== ============ =============
 Rail   Edge   x (um)     y (um)     Current (mA) At 1.25 (mA)
 ====== ====== ========== ========== ============ =============
-VDD    North  510.36     1,513.28   17.95        22.44
-VDD    North  1,510.36   1,513.28   19.49        24.36
-VDD    North  2,510.36   1,513.28   11.75        14.69
-VDD    South  760.36     2.50       19.47        24.34
-VDD    South  2,260.36   2.50       14.45        18.06
-VDD    All                          83.11        103.89
-VSS    North  485.36     1,513.28   18.43        23.04
-VSS    North  1,485.36   1,513.28   20.26        25.33
-VSS    North  2,485.36   1,513.28   14.03        17.54
-VSS    South  735.36     2.50       17.91        22.39
-VSS    South  2,235.36   2.50       12.48        15.60
-VSS    All                          83.11        103.89
+VDD    North  510.36     1,513.28   17.89        22.36
+VDD    North  1,510.36   1,513.28   19.64        24.55
+VDD    North  2,510.36   1,513.28   11.43        14.29
+VDD    South  760.36     2.50       19.34        24.18
+VDD    South  2,260.36   2.50       14.25        17.81
+VDD    All                          82.55        103.19
+VSS    North  485.36     1,513.28   18.04        22.55
+VSS    North  1,485.36   1,513.28   20.00        25.00
+VSS    North  2,485.36   1,513.28   13.45        16.81
+VSS    South  735.36     2.50       18.46        23.08
+VSS    South  2,235.36   2.50       12.59        15.74
+VSS    All                          82.54        103.18
 ====== ====== ========== ========== ============ =============
 
 The measured power is that of the estimation sweep of a decoder-aided pass,
-the block's heaviest phase, at the typical corner. It is 99.8 mW, and the
-whole pass averages 94.0 mW (run R4). The TopVia2 arrays and the chip's
+the block's heaviest phase, at the typical corner. It is 99.1 mW, and the
+whole pass averages 92.8 mW (run R5). The TopVia2 arrays and the chip's
 TopMetal2 on the taps should carry these currents at 1.25 times within 70%
 of their DC limits, as the requirements ask of the supply.
 
@@ -285,20 +290,21 @@ power, from the chip's supply to the block's cells. The block's drop and the
 chip's drop add, so the 2% is shared. Sign-off feeds the block from ideal
 sources at its taps, and static drop scales with current. The block's share
 at 1.25 times is therefore 1.25 times its measured drop, and the chip may
-drop the rest, as worked out below (run R4).
+drop the rest, as worked out below (run R5).
 
 ====== ==================== =========================== ===========================
 Rail   Block, measured      Block at 1.25 times         Left to the chip
 ====== ==================== =========================== ===========================
-VDD    1.076% (12.9 mV)     1.25 x 1.076% = 1.345%      2% - 1.345% = 0.655% (7.9 mV)
-VSS    0.953% (11.4 mV)     1.25 x 0.953% = 1.191%      2% - 1.191% = 0.809% (9.7 mV)
+VDD    0.975% (11.7 mV)     1.25 x 0.975% = 1.219%      2% - 1.219% = 0.781% (9.4 mV)
+VSS    0.881% (10.6 mV)     1.25 x 0.881% = 1.101%      2% - 1.101% = 0.899% (10.8 mV)
 ====== ==================== =========================== ===========================
 
 The chip's drop is its drop from its supply to the taps, with both instances
 drawing 1.25 times the tap currents of section 3.1. The worst points inside
-the block lie at (1,141.20, 473.01) um on VDD and (1,141.20, 475.89) um on
-VSS, both at the same clock buffer (run R4). Note that the block's own sign-off limit, 1.6% at the measured
-power, is the whole 2% at 1.25 times. The chip's share thus rests on the
+the block lie at (1,036.56, 555.15) um on VDD, at a leaf buffer under the
+first lane's clock gate, and at (1,062.00, 552.27) um on VSS, at a delay
+buffer of the ``clk`` tree (run R5). Note that the block's own sign-off
+limit, 1.6% at the measured power, is the whole 2% at 1.25 times. The chip's share thus rests on the
 measured drop and not on that limit, and it shrinks whenever a later run's
 drop grows.
 
@@ -306,11 +312,11 @@ drop grows.
 -------------------
 
 No grid segment or via inside the block is over the 56% of the DC limit
-that holds at the measured power (run R4). The highest is a Metal5 strap at
-the north VDD tap near (2,506, 1,427) um at 55.97%, while the Metal1 rails
-reach 33.9% (VDD) and 29.4% (VSS) and the TopMetal1 straps 27.0%. The short
+that holds at the measured power (run R5). The highest is a Metal5 strap at
+the north VDD tap near (2,506, 1,426) um at 37.3%, while the Metal1 rails
+reach 28.5% (VDD) and 27.2% (VSS) and the TopMetal1 straps 26.7%. The short
 Metal1 links that the IR solver adds beside cell pins are not judged, and
-the largest carries 0.27 mA.
+the largest carries 0.25 mA.
 
 3.4 TopMetal2
 -------------
@@ -318,7 +324,7 @@ the largest carries 0.27 mA.
 TopMetal2 is empty over the whole block. The chip draws its straps and its
 TopMetal2 fill there. On its own the block therefore misses the kit's
 minimum global TopMetal2 density (TM2.c, 25%), and sign-off lists that rule
-as open (run R4). The rule is met at the chip, where the chip's TopMetal2 over
+as open (run R5). The rule is met at the chip, where the chip's TopMetal2 over
 the block counts as well. Metal2 to Metal5 and TopMetal1 are filled by the
 block to their density rules.
 
@@ -347,37 +353,44 @@ Each tree starts at its clock pin as a balanced H-tree with buffers every
 250 um, and its leaves drive at most eight sinks. A clock gate with more than
 450 registers is split into clones that sit at the centres of their register
 groups, so the trunk reaches every group and each subtree stays local. In
-run R4 the decoder gate has eight copies, the DFT gate four and the
-re-encoder and sample gates two each. The spare flip-flops (208 on ``clk``,
-four on ``clk_reg``) hang on a net of their own behind one buffer. Each of
-the twelve SRAM macros is clocked by its own clone of its gate, fed from the
-trunk three buffer levels above that gate, so the macro sees the clock ahead
-of its wrapper registers.
+run R5 the decoder gate has eight copies, the DFT gate four and the
+re-encoder and sample gates two each. The spare flip-flops (192 on ``clk``,
+four on ``clk_reg``) hang on a net of their own behind one buffer. A
+flip-flop more than 300 um from its clock driver gets a buffer of its own,
+placed at the centre of the flip-flops within 100 um of it, and in run R5
+this took 95 flip-flops, most of them spares, behind 55 such buffers. Each
+of the twelve SRAM macros is clocked by its own clone of its gate, fed from
+the trunk four buffer levels above that gate, so the macro sees the clock
+ahead of its wrapper registers.
 
 4.2 Insertion delay
 -------------------
 
-The following table gives the arrival at the block's flip-flops (9,902 on
+The following table gives the arrival at the block's flip-flops (9,886 on
 ``clk``, 80 on ``clk_reg``) after the clock pin, on the extracted layout
-without derate (run R4, from ``scripts/clock_report.py``).
+without derate (run R5, from ``scripts/clock_report.py``).
 
 ====== =========== ======== ========= ======== ========
 Corner Clock       Min (ns) Mean (ns) Max (ns) Spread
 ====== =========== ======== ========= ======== ========
-Slow   ``clk``     1.908    2.346     2.849    0.941
-Slow   ``clk_reg`` 0.597    0.610     0.620    0.023
-Fast   ``clk``     0.861    1.035     1.342    0.481
-Fast   ``clk_reg`` 0.257    0.270     0.281    0.024
+Slow   ``clk``     1.944    2.217     2.640    0.696
+Slow   ``clk_reg`` 0.598    0.615     0.629    0.031
+Fast   ``clk``     0.848    0.971     1.165    0.317
+Fast   ``clk_reg`` 0.254    0.273     0.288    0.034
 ====== =========== ======== ========= ======== ========
 
 The ``clk`` tree misses the specification's targets of 0.35 ns spread and
-2.20 ns latest arrival at the slow corner, and of 0.20 and 1.20 ns at the
-fast corner. The spread comes from the branch latencies. Registers on the
-ungated trunk arrive from 1.91 ns and those under one decoder clone up to
-2.85 ns (slow). The SRAM clock pins see the clock at 1.225 to 1.794 ns (slow)
-and 0.531 to 0.790 ns (fast) (run R4). The sample and decoder macros lead their wrapper registers
-by 0.545 to 0.759 ns at the slow corner, short of the 0.80 ns target, and the
-input hold of those macros is met by hold buffers instead.
+2.20 ns latest arrival at the slow corner, and of 0.20 ns spread at the fast
+corner, where its latest arrival meets 1.20 ns. The spread comes from the
+branch latencies. Registers under the decoder clone ``gate_clone6`` arrive
+from 1.94 ns and those under ``gate_clone2`` up to 2.64 ns, and the ungated
+trunk alone spreads 0.395 ns (slow). The SRAM clock pins see the clock at
+0.879 to 1.579 ns (slow) and 0.371 to 0.671 ns (fast) (run R5). Nine macros
+lead their wrapper registers by at least the 0.80 ns target at the slow
+corner. The decoder's ``extrinsic1``, ``metric0`` and ``metric1`` macros
+lead by 0.693, 0.768 and 0.576 ns, and at the fast corner these three and
+``sample2`` fall short of the 0.35 ns target (0.269 to 0.345 ns). The input
+hold of those macros is met all the same.
 
 4.3 Insertion delay in the timing models
 ----------------------------------------
@@ -388,19 +401,19 @@ clock-to-output arc is referred to the clock pin with the tree included, so
 the chip's clock tree must deliver ``clk`` and ``clk_reg`` to the block's pins
 early by the insertion delay, and a clock tree tool that reads these values
 balances the block against the chip's own sinks. The models built from run
-R4 give the following values (rising edge).
+R5 give the following values (rising edge).
 
 ====== ======================= =======================
 Corner ``clk`` min, max (ns)   ``clk_reg`` min, max (ns)
 ====== ======================= =======================
-Slow   0.988, 2.590            0.460, 0.485
-Typ    0.656, 1.750            0.297, 0.318
-Fast   0.459, 1.255            0.208, 0.231
+Slow   0.623, 2.358            0.459, 0.490
+Typ    0.421, 1.544            0.295, 0.326
+Fast   0.298, 1.075            0.205, 0.237
 ====== ======================= =======================
 
 These are the model writer's figures. They do not match the flip-flop
-arrivals of section 4.2 (for example 2.590 against 2.849 ns for the latest
-and 0.988 against 1.908 ns for the earliest ``clk`` arrival at the slow
+arrivals of section 4.2 (for example 2.358 against 2.640 ns for the latest
+and 0.623 against 1.944 ns for the earliest ``clk`` arrival at the slow
 corner), and the cause has not been traced.
 
 5. Port timing
@@ -428,31 +441,35 @@ Scan chain 7       ``scan_in[7]``, ``scan_out[7]``             ``clk_reg`` 16 of
 Every input is assumed to be driven by an ``sg13g2_buf_4`` (clocks and
 resets included), and every output to see 10 fF. The mean arrivals are
 sign-off's, taken at every register midway between its early and its late
-arrival, and are given in the next table (run R4).
+arrival, and are given in the next table (run R5).
 
 ====== ============== ==================
 Corner ``clk`` (ns)   ``clk_reg`` (ns)
 ====== ============== ==================
-Slow   2.319          0.600
-Typ    1.485          0.384
-Fast   1.017          0.264
+Slow   2.191          0.604
+Typ    1.399          0.387
+Fast   0.954          0.266
 ====== ============== ==================
 
-The registers on port paths lie within 0.147 ns (``clk``) and 0.014 ns
-(``clk_reg``) of the mean at the slow corner in the functional mode (run R4).
+The registers on port paths lie within 0.092 ns (``clk``) and 0.017 ns
+(``clk_reg``) of the mean at the slow corner in the functional mode (run R5).
 The tightest port paths that sign-off recorded in the functional mode are
-given below (run R4).
+given below (run R5).
 
 ================= ==================================== ============================
 Interface         Setup slack, slow (ns)               Hold slack, fast (ns)
 ================= ==================================== ============================
-Input stream      1.54 (inputs), 3.05 (``in_tready``)  0.22 (inputs), 0.16
+Input stream      1.64 (inputs), 3.01 (``in_tready``)  0.20 (inputs), 0.18
                                                        (``in_tready``)
-Output stream     0.79 (``out_tready``), 3.96          0.13 (outputs)
+Output stream     0.05 (``out_tready``), 3.91          0.14 (outputs)
                   (outputs)
-Register port     8.37 (inputs), 10.04 (outputs)       0.125 (inputs), 0.16
+Register port     8.64 (inputs), 10.02 (outputs)       0.109 (inputs), 0.16
                                                        (outputs)
 ================= ==================================== ============================
+
+The path from ``out_tready`` to the output data registers is the block's
+worst setup path (+0.051 ns at the slow corner), so ``out_tready`` has no
+margin beyond its 3.3 ns budget.
 
 6. Resets
 =========
@@ -492,30 +509,30 @@ tester drives the resets directly.
 7. Scan
 =======
 
-Scan is full, with 9,982 scan flip-flops on eight chains (run R4), and no
+Scan is full, with 9,966 scan flip-flops on eight chains (run R5), and no
 chain mixes the clocks. Shifting needs ``test_mode`` and ``scan_en`` high and
 both clocks at 25 MHz. The chains are listed below with their lengths
-(run R4).
+(run R5).
 
 ======= ======================================== =========== ==============
 Chain   Ports                                    Clock       Length
 ======= ======================================== =========== ==============
-0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,415 each
+0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,413 each
         ``scan_out[0]`` to ``scan_out[5]``
-6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,412
+6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,408
 7       ``scan_in[7]``, ``scan_out[7]``          ``clk_reg`` 80
 ======= ======================================== =========== ==============
 
-A full load takes 1,415 shift cycles, 56.6 us at 25 MHz. The project's shift
-simulation on the final netlist passed a 1,479-bit pattern through every
-chain (run R4). Sign-off has two modes, ``func`` and ``shift``, and capture
+A full load takes 1,413 shift cycles, 56.5 us at 25 MHz. The project's shift
+simulation on the ECO netlist passed a 1,477-bit pattern through every
+chain (run R5). Sign-off has two modes, ``func`` and ``shift``, and capture
 with ``test_mode`` high is not a constrained mode of its own. In functional
 use ``test_mode`` and ``scan_en`` are held at 0 and the scan inputs at a
 constant level.
 
 Every scan input meets hold with the budget's minimum delay of 0 ns. The
-tightest is ``scan_in[6]`` with 0.369 ns at the slow corner and 0.113 ns at
-the fast corner (run R4).
+tightest is ``scan_in[4]`` with 0.439 ns at the slow corner and 0.147 ns at
+the fast corner (run R5).
 
 The timing models carry no arcs from the scan inputs, whose paths are false
 in the functional mode. Shift timing at the chip therefore uses the netlist,
@@ -542,16 +559,19 @@ Step Action
 A start that meets a descriptor in the same cycle, or any start while the
 block is busy, is refused and sets ``BIST_REFUSED``. While the test runs
 ``in_tready`` is low, and the test leaves the memories' contents undefined.
-The bench's self-test run passed on the final netlist from random and
-all-ones start states (run R4). The test's power was not measured on its own.
+The bench's self-test run passed on the ECO netlist from three random start
+states and from all ones (run R5). The test's power was not measured on its
+own.
 
 9. Pass-cap bit
 ===============
 
 ``CONTROL`` bit 1 (``PASS_CAP``) limits every window to its first pass. It is
-added to the final database as a metal-only change on spare cells. In the
-frozen design, run R4 included, bit 1 reads as 0 and ignores writes
-(``plan.rst``, section 8.3). After the change it behaves as follows.
+added to the final database as a metal-only change on spare cells, and in
+run R5 the change is applied. It took ten spare cells and rewired 24 nets,
+and the bench measured the capped status word at 12,003 cycles against the
+12,500 of ``plan.rst``, section 8.3 (run R5). In the frozen design bit 1
+reads as 0 and ignores writes. With the change it behaves as follows.
 
 ================================================== ===================================
 Behaviour                                          Where specified
@@ -565,6 +585,8 @@ Capped status word within 12,500 cycles            ``plan.rst``, section 8.3
 
 Software written for the changed block also runs on the frozen one, where
 writing bit 1 has no effect and every window may run three passes. The change
-keeps the outline, the pins and the taps, so sections 2 and 3 stand, while the
-GDS, netlists, timing models and parasitics are replaced by those of the
-changed database.
+keeps the outline, the pins, the taps, the placement and the clock tree of
+the frozen design, so sections 2 and 3 hold for both. The GDS, netlists,
+timing models and parasitics of the hand-off views are those of the changed
+database. One net that the change rerouted is left over its antenna ratio
+(section 1.4).

@@ -204,7 +204,10 @@ ns), hold (+0.100 ns), clocks, IR (VDD 0.975%, VSS 0.881%), routing and
 LVS. It failed on ``electrical`` (the frozen design's 29 slew and 4
 capacitance pins), ``drc`` (TM2.c) and ``antenna``: ``net32067``, one of
 the rerouted nets, reaches a ratio of 417 against 200 on Metal3 at
-``_133013_/A1``. The configuration had no pending rows of its own, which
+``_133013_/A1``. The ``frozen`` check counts 2 cells added and 2 removed
+(the two renamed flip-flops, which its ``except`` list allows), none moved
+or resized, and 92 nets with changed wires, the 24 that the script touched
+and neighbours that the router moved. The configuration had no pending rows of its own, which
 ``signoff/pending`` now gives. The lock, compared from the project's root,
 passed. The whole-pass power run gave 92.8 mW. On the ECO database the scan
 shift and reset simulations and the current density (Metal5 37.3%) pass,

@@ -56,7 +56,8 @@ utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
 The pass cap (CONTROL bit 1) is specified in plan 8.3 and interface 5.2 to
 6.3, reviewed in `doc/design_review.rst` section 5, and written as a patch
 in `eco/`. The metal-only ECO (`flow/eco_pass_cap.tcl`) took ten spare cells
-and rerouted 24 nets of R5's database. Chip integration is described in
+and rerouted the 24 nets it touched on R5's database (sign-off counts 92
+nets with changed wires, since the router also moved neighbours). Chip integration is described in
 `doc/integration.rst`.
 
 The following table compares the targets with the ECO database of run R5.
