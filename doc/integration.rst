@@ -411,10 +411,15 @@ Typ    0.421, 1.544            0.295, 0.326
 Fast   0.298, 1.075            0.205, 0.237
 ====== ======================= =======================
 
-These are the model writer's figures. They do not match the flip-flop
-arrivals of section 4.2 (for example 2.358 against 2.640 ns for the latest
-and 0.623 against 1.944 ns for the earliest ``clk`` arrival at the slow
-corner), and the cause has not been traced.
+These are the model writer's figures, and they differ from the flip-flop
+arrivals of section 4.2 for two reasons (run R5). The minimum is the
+arrival at an SRAM clock pin (``sample3`` at 0.623 ns, slow), which is
+earlier than at any flip-flop. The models are also
+written without the clock pin's driving cell, which puts every arrival about
+0.25 ns earlier on ``clk`` and 0.13 ns on ``clk_reg`` at the slow corner. With
+the driving cell kept, the database reads flip-flop arrivals of 1.916 to
+2.607 ns (slow), within 0.03 ns of section 4.2. The chip's clock tree
+supplies its own driver, so the models' figures are the ones to balance to.
 
 5. Port timing
 ==============

@@ -213,3 +213,67 @@ passed. The whole-pass power run gave 92.8 mW. On the ECO database the scan
 shift and reset simulations and the current density (Metal5 37.3%) pass,
 and the clock report fails as on the frozen design (skew 0.696 ns, latest
 arrival 2.640 ns at the slow corner).
+
+6. Hand-off views
+=================
+
+``make views`` wrote every view from the ECO database and its sign-off, and
+each was read back once, as for run R4 (``r4.rst``, section 8). The
+following table lists what was read and what was found.
+
+=================== ================ ==============================================
+View                Read             Found
+=================== ================ ==============================================
+``pusch.lef``       Outline          3,000.96 x 1,515.78 um, class BLOCK, no
+                                     symmetry; the file equals R4's
+``pusch.lef``       Signal pins      183, all 0.30 x 1.00 um and on the 0.48 and
+                                     0.42 um grid: north 97 (Metal2 and Metal4),
+                                     west 51 and east 35 (Metal3), south none
+``pusch.lef``       Supply pins      Five 5 x 5 um TopMetal1 ports for each rail,
+                                     at the taps of ``power_taps.json``
+``pusch.lef``       Obstructions     Metal1 to TopMetal1 over the outline,
+                                     TopMetal2 open
+``pusch_*.lib``     Pins and link    185 pins, linked to a top netlist's 183
+                                     ports at every corner, each corner in a
+                                     session of its own, without a warning
+``pusch_*.lib``     Arcs             253 at every corner: 88 setup, 85 hold, 76
+                                     clock-to-output and 4 clock-tree arcs
+``pusch_*.lib``     Clock-tree paths ``clk`` 0.623 and 2.358 ns (slow), 0.421 and
+                                     1.544 ns (typical), 0.298 and 1.075 ns
+                                     (fast); ``clk_reg`` 0.459 and 0.490 ns (slow)
+``pusch.v``         Link             84,207 instances (12 SRAMs, no fill or
+                                     decap), 183 ports, no warning
+``pusch_supply.v``  Supplies         241,489 instances, each with VDD and VSS;
+                                     linking warns on the fill and antenna cells,
+                                     whose Liberty has no supply pins
+``pusch_slow_*``    ``read_spef``    83,329 nets annotated, no warning; the 72
+``.spef``                            others have no routed wire (unconnected
+                                     SRAM outputs and ``reg_wdata[31:24]``)
+=================== ================ ==============================================
+
+The clock-tree paths differ from the flip-flop arrivals of the clock report
+(1.944 to 2.640 ns, slow) for two reasons, which were traced on the ECO
+database. The minimum is the arrival at ``sample_store.sample3.macro/A_CLK``,
+and the models are written without the clock pin's driving cell, which puts
+every ``clk`` arrival about 0.25 ns earlier at the slow corner. With the
+driving cell the database reads 1.916 to 2.607 ns. This also explains the
+difference that R4's record left untraced, although it was not traced on R4.
+The GDS, the typical and fast SPEF, the SDC files and the reports were not
+read back, and the models' arcs were not compared with sign-off's port
+slacks.
+
+7. Left open
+============
+
+- Slew and capacitance (29 and 4 pins at the slow corner). ``repair_design``
+  after routing does not see extracted wires. Moving it onto global-route
+  estimates stopped with RSZ-0074 on R5's database, and a second global
+  route before the estimates stopped in a range check.
+- The ECO net ``net32067`` over its antenna ratio. A trial of
+  ``repair_antennas -jumper_only`` in the ECO script on R5's database left
+  the router at 1,572 violations after three passes. The antenna check
+  writes the global routes of the unrouted nets as wires, which the router
+  then takes as routed.
+- The clock report's skew, insertion delay and three macro leads.
+- TM2.c, which the chip meets.
+- The antenna rounds of the repair stage each rerouted about 715 nets.
