@@ -271,9 +271,12 @@ slacks.
   route before the estimates stopped in a range check.
 - The ECO net ``net32067`` over its antenna ratio. A trial of
   ``repair_antennas -jumper_only`` in the ECO script on R5's database left
-  the router at 1,572 violations after three passes. The antenna check
-  writes the global routes of the unrouted nets as wires, which the router
-  then takes as routed.
+  the router at 1,572 violations after three passes. The antenna repair
+  had written the global routes of 22 of the 24 unrouted nets as wires,
+  which the router then took as routed. With those wires removed again
+  the router went from 208 violations to none, but the repair inserted no
+  jumper and the net stayed over its ratio, so the ECO script was left as
+  R5 ran it.
 - The clock report's skew, insertion delay and three macro leads.
 - TM2.c, which the chip meets.
 - The antenna rounds of the repair stage each rerouted about 715 nets.
