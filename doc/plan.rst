@@ -617,8 +617,11 @@ placement is routed afresh. After detailed routing the repair stage
 (``flow/eco.tcl``) reads the routed database and the parasitics that a
 second process extracted from it with the kit's nominal rules, and times it
 with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the
-fast corner, as sign-off does. It fixes slew and capacitance with a margin
-of 20% and fanout, then setup and hold, each with a margin of 0.10 ns. Only
+fast corner, as sign-off does. It fixes setup and hold on those
+parasitics, each with a margin of 0.10 ns, then slew, capacitance and
+fanout with a margin of 20% on placement estimates, because after routing
+``repair_design`` judges nets by wire load models and never sees an
+extracted wire (trial R5b in ``runs/r5.rst``). Only
 the nets whose pins changed, or whose cells were added, moved or resized,
 lose their wires. The incremental global route gives them guides, diodes
 are added where their antenna ratio needs it, and the detailed router routes

@@ -33,17 +33,21 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set ::before_insts [dict create]
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} continue
-  dict set ::before_insts [$inst getName] [inst_state $inst]
-}
-set ::before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set ::before_nets [$net getName] [net_pins $net]
+proc record_state {} {
+  set ::before_insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} continue
+    dict set ::before_insts [$inst getName] [inst_state $inst]
+  }
+  set ::before_nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::before_nets [$net getName] [net_pins $net]
+    }
   }
 }
+
+record_state
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -56,9 +60,19 @@ global_route -start_incremental
 source flow/clock_fanout.tcl
 pusch::split_clock_fanout 8 eco_clock_split
 
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10
 repair_timing -hold -hold_margin 0.10
+
+# repair_design judges every net by wire load models here (EST-0027), so it
+# never sees an extracted wire. It runs on placement estimates instead,
+# after the timing repair on the extracted parasitics. On run R5's routed
+# database that took the slew misses at sign-off from 29 to 17 pins and the
+# capacitance misses from 4 to 2. Nets that detour around the macros, such
+# as _030780_, stay over, because their estimate misses the detour.
+# Global-route estimates would see it, but they need a route to every pin,
+# which the guides of a routed database do not always give (RSZ-0074).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
@@ -112,6 +126,7 @@ check_placement
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 route_eco {*}$route_args
+record_state
 
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
@@ -121,6 +136,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   filler_placement -prefix FILLER_ $decap
   global_connect
   route_eco {*}$route_args
+  record_state
 }
 check_antennas -report_file $reports/eco_antennas.log
 
@@ -131,10 +147,7 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-# 6_1_fill.odb is a copy, which a later repair on spare cells may rewrite
-# from 6_1_eco.odb.
-orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
-file copy -force $::env(RESULTS_DIR)/6_1_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-read_extracted_apart 6_1_eco.odb 5_route.sdc $objects/eco_final
+read_extracted_apart 6_1_fill.odb 5_route.sdc $objects/eco_final
 report_state "after ECO"

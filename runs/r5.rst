@@ -262,7 +262,38 @@ The GDS, the typical and fast SPEF, the SDC files and the reports were not
 read back, and the models' arcs were not compared with sign-off's port
 slacks.
 
-7. Left open
+7. Trial R5b: slew and capacitance on placement estimates
+==========================================================
+
+After the release, the repair stage was run again on R5's routed database
+(6 threads) with ``repair_design`` moved after the timing repair and onto
+placement estimates, and with the state recorded after each route, so that
+an antenna round reroutes only its own nets. The repair inserted 83 hold
+buffers and, for 21 slew and 36 capacitance misses on the estimates, 81
+buffers in 75 nets. 780 nets were touched, and the router and two antenna
+rounds ended with no violation. The final database was then timed by
+``signoff run --only parasitics,corners,slack,electrical,clocks,antenna``.
+The figures are compared with R5 below.
+
+=================================== ========================== ==========================
+Figure                              R5                         R5b
+=================================== ========================== ==========================
+Setup slack, slow                   +0.049 ns                  +0.053 ns
+Hold slack, fast                    +0.100 ns                  +0.097 ns
+Slew                                29 pins (slow), 3          17 pins (slow), worst
+                                    (typical), 1 (fast)        3.432 ns at ``wire34895/A``
+Capacitance                         4 pins (slow), worst       2 pins (slow), 313.2 fF and
+                                    410.2 fF                   65.1 fF (64 fF)
+Antenna, clocks                     pass                       pass
+=================================== ========================== ==========================
+
+The nets that stay over their slew limit are those that placement leaves
+long and that detour around the decoder's macros (``_030780_``,
+``_030909_``, ``_100341_``), whose placement estimate misses the detour.
+The change is in the repair stage from the commit after this record, and
+R5b was not carried through the ECO, DRC and LVS.
+
+8. Left open
 ============
 
 - Slew and capacitance (29 and 4 pins at the slow corner). ``repair_design``

@@ -21,7 +21,7 @@ fill.
 
 ## Status
 
-This is release 1.0. The figures below come from run R5 (`runs/r5.rst`),
+Release 1.0 is commit 5fdce06. The figures below come from run R5 (`runs/r5.rst`),
 made at commit a1ba1e4 by `make signoff NUM_CORES=14` in a fresh clone with
 an empty `build/`. That one command built the frozen design to GDS, signed
 it off, applied the pass-cap ECO to its final database and signed that off
@@ -35,9 +35,11 @@ simulations. What is left is listed with its figure and cause in
 `signoff/pending`:
 
 - 29 pins over their slew limit and 4 over their capacitance limit at the
-  slow corner. The repair after routing judges nets by wire load models
-  and never sees their extracted wires, so it must run on estimated wires
-  instead.
+  slow corner. The repair after routing judged nets by wire load models
+  and never saw their extracted wires. After the release it runs on
+  placement estimates, which left 17 and 2 pins on R5's routed database
+  (trial R5b in `runs/r5.rst`); the nets that detour around the decoder's
+  macros stay over.
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
 - One antenna ratio of 417 against 200 on a net that the pass-cap ECO
