@@ -610,92 +610,22 @@ foreach name $::used {
 # ==============================================================================
 # Routing
 # ==============================================================================
-# The router's reader joins the start of one segment to the end of the next
-# where a path turns onto a point with an extension. On run R2's database,
-# which holds 2,007 such wires, the first pass of the router then ended with
-# 611,869 violations, so the script stops on such a database.
-proc turns_onto_extension {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set points {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend points [lrange [$decoder getPoint] 0 1]
-      if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 3} {
-        lassign [lindex $points end-2] x0 y0
-        lassign [lindex $points end] x2 y2
-        if {$x0 != $x2 && $y0 != $y2} {
-          return 1
-        }
-      }
-    } elseif {$op ni [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_ITERM \
-                           $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE $odb::dbWireDecoder_RECT]} {
-      set points {}
-    }
-  }
-  return 0
-}
+# The router's reader misreads a wire that turns onto an extended point. On
+# run R2's database, which held 2,007 such wires, the first pass of the
+# router ended with 611,869 violations, so the script stops on such a
+# database.
+source flow/route_lib.tcl
 
-set misread 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [turns_onto_extension $net]} {
-    incr misread
-  }
-}
+set misread [llength [misread_wires]]
 if {$misread > 0} {
   utl::error FLW 949 "$misread wires turn onto an extended point, which the router misreads."
-}
-
-proc remove_wires {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
 }
 
 set ::touched [lsort -unique $::touched]
 puts "ECO: [llength $::touched] nets touched, [remove_wires $::touched] wires removed"
 global_route -end_incremental
 
-# The router refuses a wire that its reader takes as non-orthogonal (DRT-1010)
-# and can find a pin without access (DRT-1231) on a net that was not touched.
-# Those nets, or the nets of that cell, lose their wires and the routing starts
-# again, at most three times.
-proc route_touched {args} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set names {}
-    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-      lappend names [string map [list \\ ""] $name]
-    }
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} $text] {
-      set inst [[ord::get_db_block] findInst [file dirname $pin]]
-      if {$inst eq "NULL"} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend names [[$iterm getNet] getName]
-        }
-      }
-    }
-    if {$names eq {}} {
-      error $message
-    }
-    puts "ECO: [remove_wires [lsort -unique $names]] wires refused by the router removed"
-  }
-  error "detailed routing failed three times"
-}
-
-route_touched -output_drc $reports/eco_pass_cap_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco -output_drc $reports/eco_pass_cap_drc.rpt -droute_end_iter 64 -verbose 1
 
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
