@@ -621,7 +621,13 @@ fast corner, as sign-off does. It fixes setup and hold on those
 parasitics, each with a margin of 0.10 ns, then slew, capacitance and
 fanout with a margin of 20% on placement estimates, because after routing
 ``repair_design`` judges nets by wire load models and never sees an
-extracted wire (trial R5b in ``runs/r5.rst``). Only
+extracted wire (trial R5b in ``runs/r5.rst``). Nets that detour around the
+macros are longer than their placement estimate, so the stage then routes,
+extracts again in a second process, and buffers every pin that comes within
+10% of its slew or capacitance limit on the extracted wires. A macro input
+gets an ``sg13g2_buf_4`` beside it for that pin alone, and any other net an
+``sg13g2_buf_8`` beside its driver, which then drives the routed wire. This
+is done at most twice. Only
 the nets whose pins changed, or whose cells were added, moved or resized,
 lose their wires. The incremental global route gives them guides, diodes
 are added where their antenna ratio needs it, and the detailed router routes

@@ -65,12 +65,9 @@ repair_timing -hold -hold_margin 0.10
 
 # repair_design judges every net by wire load models here (EST-0027), so it
 # never sees an extracted wire. It runs on placement estimates instead,
-# after the timing repair on the extracted parasitics. On run R5's routed
-# database that took the slew misses at sign-off from 29 to 17 pins and the
-# capacitance misses from 4 to 2. Nets that detour around the macros, such
-# as _030780_, stay over, because their estimate misses the detour.
-# Global-route estimates would see it, but they need a route to every pin,
-# which the guides of a routed database do not always give (RSZ-0074).
+# after the timing repair on the extracted parasitics. Global-route
+# estimates need a route to every pin, which the guides of a routed
+# database do not always give (RSZ-0074).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
@@ -127,6 +124,35 @@ check_placement
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 route_eco {*}$route_args
 record_state
+
+# ------------------------------------------------------------------------------
+# Slew and capacitance on the extracted wires
+# ------------------------------------------------------------------------------
+# Nets that detour around the macros are longer than their placement
+# estimate, so repair_design leaves them over. They are judged again on their
+# extracted wires, and buffered within 10% of a limit, since sign-off
+# extracts apart.
+for {set round 1} {$round <= 2} {incr round} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_electrical.odb
+  read_extracted_apart 5_4_eco_electrical.odb 5_route.sdc $objects/eco_electrical_$round
+  set misses [electrical_misses 0.10]
+  puts "ECO: electrical round $round, [llength $misses] pins within 10% of their limit"
+  if {$misses eq {}} break
+
+  remove_fillers
+  global_route -start_incremental
+  puts "ECO: [buffer_electrical $misses] buffers inserted"
+  detailed_placement
+  check_placement -verbose
+  puts "ECO: electrical round $round, [remove_wires [touched_nets]] wires removed"
+  global_route -end_incremental
+
+  filler_placement -prefix FILLER_ $decap
+  global_connect
+  route_eco {*}$route_args
+  record_state
+}
+file delete $::env(RESULTS_DIR)/5_4_eco_electrical.odb
 
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers

@@ -133,3 +133,78 @@ proc route_eco {args} {
   error "detailed routing failed three times"
 }
 
+
+# ------------------------------------------------------------------------------
+# Slew and capacitance on the extracted wires
+# ------------------------------------------------------------------------------
+proc electrical_misses {share} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]
+        && $slack < $share * $limit} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pin_location {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[sta::sta_to_db_port $pin] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A macro input gets a buffer of its own beside it, since its limit is a
+# quarter of a cell's. Any other net gets a strong buffer beside its driver,
+# which then drives the routed wire, detour and all. Every net is named
+# before the first buffer goes in, because a buffer moves its driver onto a
+# new net.
+proc buffer_electrical {names} {
+  set macro_pins {}
+  set nets {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 951 "No pin $name."
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"
+        && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+
+  set count 0
+  foreach pin $macro_pins {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [pin_location $pin] -buffer_name eco_slew -net_name eco_slew
+    puts "ECO:   [get_full_name $pin]: buffer beside the macro pin"
+    incr count
+  }
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    set driver [lindex $driver 0]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $driver] \
+        -buffer_name eco_slew -net_name eco_slew
+    puts "ECO:   $name: buffer beside its driver [get_full_name $driver]"
+    incr count
+  }
+  return $count
+}
