@@ -630,7 +630,81 @@ route_eco -output_drc $reports/eco_pass_cap_drc.rpt -droute_end_iter 64 -verbose
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
+set routed_antennas [check_antennas -report_file $reports/eco_pass_cap_antennas_route.log]
+puts "ECO: antenna violations after the route $routed_antennas"
+
+# ------------------------------------------------------------------------------
+# Antenna repair on the upper layers
+# ------------------------------------------------------------------------------
+# Diodes would add cells, so a net over its antenna ratio is routed again on
+# other layers. Its guides below Metal4 that span more than one gcell move two
+# layers up, which keeps their direction, and each gcell left below (pins and
+# bends) gets a guide on every layer up to Metal5. Long runs then sit on the
+# upper layers, and the lower layers at a gate hold only its own gcell's metal.
+if {$routed_antennas > 0} {
+  set tech   [ord::get_db_tech]
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top    [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set floor  [expr {$bottom + 2}]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+
+  set report [open $reports/eco_pass_cap_antennas_route.log]
+  set violators {}
+  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $report]] {
+    lappend violators [plain $name]
+  }
+  close $report
+  set violators [lsort -unique $violators]
+
+  foreach name $violators {
+    set net [$block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [[$guide getLayer] getRoutingLevel] [$guide getBox] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+
+    set lifted 0
+    set stacks {}
+    foreach guide $guides {
+      lassign $guide level box term
+      set single [expr {[$box dx] < 2 * $gcell && [$box dy] < 2 * $gcell}]
+      set target $level
+      if {!$single && $level >= $bottom && $level < $floor && $level + 2 <= $top} {
+        set target [expr {$level + 2}]
+        incr lifted
+      }
+      set layer [$tech findRoutingLayer $target]
+      [odb::dbGuide_create $net $layer $layer $box 0] setIsConnectedToTerm $term
+      if {$single && $level < $floor} {
+        dict set stacks "[$box xMin] [$box yMin]" $box
+      }
+    }
+    dict for {corner box} $stacks {
+      for {set level $bottom} {$level <= $top} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set above [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
+        odb::dbGuide_create $net $layer $above $box 0
+      }
+    }
+    puts "ECO: antenna repair of $name, $lifted guides lifted, [dict size $stacks] gcells stacked"
+  }
+  puts "ECO: [remove_wires $violators] wires removed for the antenna repair"
+
+  route_eco -output_drc $reports/eco_pass_cap_drc.rpt -droute_end_iter 64 -verbose 1
+
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets after the antenna repair"
+  }
+}
+
 set antennas [check_antennas -report_file $reports/eco_pass_cap_antennas.log]
+if {$routed_antennas > 0 && $antennas > 0} {
+  puts "ECO: antenna repair did not clear the violations, $routed_antennas before and $antennas after"
+} elseif {$routed_antennas > 0} {
+  puts "ECO: antenna repair cleared $routed_antennas violations"
+}
 
 # ==============================================================================
 # Result
