@@ -49,7 +49,7 @@ CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/c
 GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl
 ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl
-FINAL_INPUTS     = $(STAMPS)/eco.done
+FINAL_INPUTS     = $(STAMPS)/eco.done flow/names.tcl
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py
 
 # ------------------------------------------------------------------------------
@@ -103,6 +103,7 @@ $(eval $(call stage,route,ROUTE,$(RESULTS)/5_route.odb,\
 $(eval $(call stage,eco,ECO,$(RESULTS)/6_1_fill.odb,\
     run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
 $(eval $(call stage,final,FINAL,$(RESULTS)/6_1_merged.gds,\
+    run RUN_SCRIPT=flow/names.tcl RUN_LOG_NAME_STEM=6_0_names \
     do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
 # Metal fill goes into the stream, on the filler datatypes, so the database
