@@ -142,18 +142,20 @@ CLOCK_LIMITS  := --min-lead-slow 0.80 --min-lead-fast 0.35 --max-skew-slow 0.35 
                --max-insertion-slow 2.20 --max-insertion-fast 1.20
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# The frozen design's sign-off and the ECO's build and sign-off run side by
-# side, each with half the cores, since the DRC decks take most of an hour on
-# one thread. The hand-off views follow from the ECO database.
+# The ECO is built beside the frozen design's sign-off, each with half the
+# cores, and signed off after it. On run R6 the two sign-offs side by side
+# ran out of memory on a 47 GB machine, where the ECO's sign-off process held
+# 12 GB when it was stopped. The hand-off views follow from the ECO database.
 BASE_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 SIDE_JOBS = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
 signoff: $(STAMPS)/fill.done
 	status=0; \
-	$(MAKE) --no-print-directory base-signoff NUM_CORES=$(BASE_JOBS) > build/base_signoff.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff ECO_JOBS=$(SIDE_JOBS) || status=1; \
-	wait $$base || status=1; \
-	cat build/base_signoff.log; \
+	$(MAKE) --no-print-directory eco-build ECO_JOBS=$(SIDE_JOBS) > build/eco_build.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory base-signoff NUM_CORES=$(BASE_JOBS) || status=1; \
+	wait $$eco || status=1; \
+	cat build/eco_build.log; \
+	$(MAKE) --no-print-directory eco-sign ECO_JOBS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco-record || status=1; \
 	$(MAKE) --no-print-directory views NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status

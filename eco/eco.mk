@@ -69,7 +69,7 @@ ECO_SIGNOFF := build/signoff/pusch_eco
 ECO_NETLIST := $(ECO_RESULTS)/6_final.v
 ECO_JOBS    ?= $(NUM_CORES)
 
-.PHONY: eco-build eco-signoff eco-checks eco-record
+.PHONY: eco-build eco-signoff eco-sign eco-checks eco-record
 
 eco-build:
 	$(MAKE) --no-print-directory eco-tree
@@ -78,6 +78,9 @@ eco-build:
 	$(MAKE) --no-print-directory eco-final NUM_CORES=$(ECO_JOBS)
 
 eco-signoff: eco-build
+	$(MAKE) --no-print-directory eco-sign
+
+eco-sign:
 	status=0; \
 	signoff run signoff/pusch_eco.toml -j $(ECO_JOBS) --only lock --out build/signoff/pusch_eco_lock || status=1; \
 	(cd $(ECO_TREE) && signoff run signoff/pusch_eco.toml -j $(ECO_JOBS) --record) || status=1; \

@@ -550,6 +550,8 @@ def main():
                     if figures["over"]:
                         problems.append(f"{net}: {figures['over']} {layer} items over {arguments.limit_pct:g}% "
                                         f"of the DC limit, worst {figures['max_pct']:.2f}%")
+            for net in sorted(set(nets.values()) - set(results)):
+                problems.append(f"{net} is not judged: no {net}.current.csv in {arguments.ir_dir}")
         except Unreadable as error:
             problems.append(str(error))
         except OSError as error:
