@@ -19,11 +19,23 @@ scan pins. The block holds twelve SRAM macros and its own power grid, and it
 is fed only through five TopMetal1 taps per rail. What is seen at the ports
 and registers is specified in ``interface.rst``.
 
-The block is not signed off. Measured figures below come from run R5
-(``runs/r5.rst``), the run of release 1.0, and each is marked with it. They
+The block is not signed off. Measured figures below come from run R6
+(``runs/r6.rst``), the run of release 1.1, and each is marked with it. They
 are those of the pass-cap ECO database (section 9), from which the hand-off
-views are written. Every open item stands in ``signoff/pending``, and
-section 1.4 lists those that reach the chip.
+views are written. Timing, IR drop, clock arrival, electrical and power figures
+marked "(run R6, frozen design)" come from the frozen design's sign-off. The
+ECO's own sign-off gives the same figures to the digits printed here,
+except setup (+0.054 ns against +0.053 ns). The ECO differs from the frozen design only in ten
+spare cells and the nets that they join.
+
+Run R6 rebuilt the netlist, placement, clock tree and routing of run R5 byte
+for byte and differs from it only from the repair after routing on, so the
+outline, pins, taps, scan chains and tree structure are those of R5. R6's
+views are written only after the ECO's sign-off ends, so the figures read
+from the views (the abstract's pins and taps, and the clock tree paths of
+the timing models) are still those of run R5 and are marked so. Every open
+item stands in ``signoff/pending``, and section 1.4 lists those that reach
+the chip.
 
 1.1 Outline
 -----------
@@ -105,26 +117,29 @@ arrival (section 5), while the resolved files stand alone.
 1.4 Open items at the chip
 --------------------------
 
-The open items of run R5 that the chip sees are listed below.
+The open items of run R6 that the chip sees are listed below.
 
 =================== ========================================= ==================================
-Item                Figure (run R5)                           Effect at the chip
+Item                Figure (run R6)                           Effect at the chip
 =================== ========================================= ==================================
-Clock insertion     2.640 ns (slow) against 2.20 ns, and      The chip must deliver the clocks
+Clock insertion     2.638 ns (slow) against 2.20 ns, and      The chip must deliver the clocks
 delay               1.165 ns (fast) against 1.20 ns, met      earlier than planned (section 4.3)
-Antenna             Ratio 417 against 200 on Metal3 at        Reported by the chip's antenna
-                    ``_133013_/A1`` (net ``net32067``, one    check of the merged GDS
-                    of the nets that the ECO rerouted)
 TopMetal2 density   TM2.c, no TopMetal2 in the block          Met by the chip (section 3.4)
+                    (frozen design)
 =================== ========================================= ==================================
 
-Setup and hold are met at every corner in both modes, with +0.051 ns of
-setup at the slow corner and +0.100 ns of hold at the fast corner, and the
-scan inputs meet hold (section 7). The hold miss of run R4 is gone. TM2.c is
-the only DRC marker of the filled GDS. The block's other open items stay
-inside it: 29 pins over their slew limit and 4 over their capacitance limit
-at the slow corner, the register skew and the lead of three SRAM macros over
-their wrapper registers (section 4.2).
+Setup and hold are met at every corner in both modes, with +0.053 ns of
+setup at the slow corner and +0.095 ns of hold at the fast corner (run R6,
+frozen design), and the scan inputs meet hold (section 7). The hold miss of
+run R4 is gone. No pin is over its slew or capacitance limit at any corner
+(run R6, frozen design), because the repair after routing now judges both on
+the extracted wires. Run R5 had left 29 slew and 4 capacitance pins over at
+the slow corner. The net that the pass-cap change left over its antenna
+ratio in run R5 is gone, and no net of the ECO database breaks an antenna
+rule (section 9). TM2.c is the only DRC marker of the filled GDS (run R6,
+frozen design). The block's other open items stay inside it: the register
+skew and the lead of three SRAM macros over their wrapper registers at each
+corner (section 4.2).
 
 2. Placement
 ============
@@ -253,11 +268,14 @@ separate shapes, one for each rail. TopVia2 goes onto the taps only, because
 TopMetal1 elsewhere carries the straps of both rails and floating fill.
 
 The following table gives the tap centres and the current each tap carries
-at the measured power and at 1.25 times it (run R5). The currents are those
-of sign-off's static IR solution, read from each rail's solved branch
-currents as the current in the TopMetal1 strap segment that ends at the tap
-centre. Their sum is within 0.1 mA of the sweep power divided by the supply
-(99.1 mW at 1.2 V, 82.6 mA). Two instances draw twice the total.
+at the measured power and at 1.25 times it (run R6, frozen design). The
+currents are those of sign-off's static IR solution, read from each rail's
+solved branch currents as the current in the TopMetal1 strap segment that
+ends at the tap centre. Each was taken from the one TopMetal1 segment of the
+rail's ``ir/VDD.current.csv`` or ``ir/VSS.current.csv`` with an end at the
+tap centre. They were read from the frozen design's solution, whose drop the
+ECO's sign-off repeats to the digit. Their sum is within 0.1 mA of the sweep power divided by the supply
+(99.2 mW at 1.2 V, 82.6 mA). Two instances draw twice the total.
 
 ====== ====== ========== ========== ============ =============
 Rail   Edge   x (um)     y (um)     Current (mA) At 1.25 (mA)
@@ -266,19 +284,20 @@ VDD    North  510.36     1,513.28   17.89        22.36
 VDD    North  1,510.36   1,513.28   19.64        24.55
 VDD    North  2,510.36   1,513.28   11.43        14.29
 VDD    South  760.36     2.50       19.34        24.18
-VDD    South  2,260.36   2.50       14.25        17.81
-VDD    All                          82.55        103.19
-VSS    North  485.36     1,513.28   18.04        22.55
+VDD    South  2,260.36   2.50       14.26        17.83
+VDD    All                          82.56        103.20
+VSS    North  485.36     1,513.28   18.05        22.56
 VSS    North  1,485.36   1,513.28   20.00        25.00
-VSS    North  2,485.36   1,513.28   13.45        16.81
+VSS    North  2,485.36   1,513.28   13.46        16.83
 VSS    South  735.36     2.50       18.46        23.08
 VSS    South  2,235.36   2.50       12.59        15.74
-VSS    All                          82.54        103.18
+VSS    All                          82.56        103.20
 ====== ====== ========== ========== ============ =============
 
 The measured power is that of the estimation sweep of a decoder-aided pass,
-the block's heaviest phase, at the typical corner. It is 99.1 mW, and the
-whole pass averages 92.8 mW (run R5). The TopVia2 arrays and the chip's
+the block's heaviest phase, at the typical corner. It is 99.2 mW, and the
+whole pass averages 92.8 mW (run R6, frozen design). The ECO's own
+whole-pass run also gives 92.8 mW (run R6). The TopVia2 arrays and the chip's
 TopMetal2 on the taps should carry these currents at 1.25 times within 70%
 of their DC limits, as the requirements ask of the supply.
 
@@ -290,7 +309,7 @@ power, from the chip's supply to the block's cells. The block's drop and the
 chip's drop add, so the 2% is shared. Sign-off feeds the block from ideal
 sources at its taps, and static drop scales with current. The block's share
 at 1.25 times is therefore 1.25 times its measured drop, and the chip may
-drop the rest, as worked out below (run R5).
+drop the rest, as worked out below (run R6, frozen design).
 
 ====== ==================== =========================== ===========================
 Rail   Block, measured      Block at 1.25 times         Left to the chip
@@ -303,20 +322,21 @@ The chip's drop is its drop from its supply to the taps, with both instances
 drawing 1.25 times the tap currents of section 3.1. The worst points inside
 the block lie at (1,036.56, 555.15) um on VDD, at a leaf buffer under the
 first lane's clock gate, and at (1,062.00, 552.27) um on VSS, at a delay
-buffer of the ``clk`` tree (run R5). Note that the block's own sign-off
-limit, 1.6% at the measured power, is the whole 2% at 1.25 times. The chip's share thus rests on the
-measured drop and not on that limit, and it shrinks whenever a later run's
-drop grows.
+buffer of the ``clk`` tree (run R6, frozen design). Note that the block's
+own sign-off limit, 1.6% at the measured power, is the whole 2% at 1.25
+times. The chip's share thus rests on the measured drop and not on that
+limit, and it shrinks whenever a later run's drop grows.
 
 3.3 Current density
 -------------------
 
 No grid segment or via inside the block is over the 56% of the DC limit
-that holds at the measured power (run R5). The highest is a Metal5 strap at
-the north VDD tap near (2,506, 1,426) um at 37.3%, while the Metal1 rails
-reach 28.5% (VDD) and 27.2% (VSS) and the TopMetal1 straps 26.7%. The short
-Metal1 links that the IR solver adds beside cell pins are not judged, and
-the largest carries 0.25 mA.
+that holds at the measured power (run R6, frozen design). The highest is a
+Metal5 strap at the north VDD tap near (2,506, 1,426) um at 37.3%, while the
+Metal1 rails reach 28.5% (VDD) and 27.2% (VSS) and the TopMetal1 straps
+26.7%. The short Metal1 links that the IR solver adds beside cell pins are
+not judged, and the largest carries 0.25 mA. On the ECO database the figures
+are the same (run R6).
 
 3.4 TopMetal2
 -------------
@@ -324,9 +344,9 @@ the largest carries 0.25 mA.
 TopMetal2 is empty over the whole block. The chip draws its straps and its
 TopMetal2 fill there. On its own the block therefore misses the kit's
 minimum global TopMetal2 density (TM2.c, 25%), and sign-off lists that rule
-as open (run R5). The rule is met at the chip, where the chip's TopMetal2 over
-the block counts as well. Metal2 to Metal5 and TopMetal1 are filled by the
-block to their density rules.
+as open (run R6, frozen design). The rule is met at the chip, where the
+chip's TopMetal2 over the block counts as well. Metal2 to Metal5 and
+TopMetal1 are filled by the block to their density rules.
 
 4. Clocks
 =========
@@ -350,47 +370,49 @@ uncertainty, and an ``sg13g2_buf_4`` driving each clock pin.
 ---------
 
 Each tree starts at its clock pin as a balanced H-tree with buffers every
-250 um, and its leaves drive at most eight sinks. A clock gate with more than
-450 registers is split into clones that sit at the centres of their register
-groups, so the trunk reaches every group and each subtree stays local. In
-run R5 the decoder gate has eight copies, the DFT gate four and the
-re-encoder and sample gates two each. The spare flip-flops (192 on ``clk``,
-four on ``clk_reg``) hang on a net of their own behind one buffer. A
-flip-flop more than 300 um from its clock driver gets a buffer of its own,
-placed at the centre of the flip-flops within 100 um of it, and in run R5
-this took 95 flip-flops, most of them spares, behind 55 such buffers. Each
-of the twelve SRAM macros is clocked by its own clone of its gate, fed from
-the trunk four buffer levels above that gate, so the macro sees the clock
-ahead of its wrapper registers.
+250 um, and its leaves drive at most eight sinks. A clock gate with more
+than 450 registers is split into clones that sit at the centres of their
+register groups, so the trunk reaches every group and each subtree stays
+local. In run R6, whose tree is that of run R5, the decoder gate has eight
+copies, the DFT gate four and the re-encoder and sample gates two each. The
+spare flip-flops (192 on ``clk``, four on ``clk_reg``) hang on a net of
+their own behind one buffer. A flip-flop more than 300 um from its clock
+driver gets a buffer of its own, placed at the centre of the flip-flops
+within 100 um of it, and in that tree this took 95 flip-flops, most of them
+spares, behind 55 such buffers. Each of the twelve SRAM macros is clocked by
+its own clone of its gate, fed from the trunk four buffer levels above that
+gate, so the macro sees the clock ahead of its wrapper registers.
 
 4.2 Insertion delay
 -------------------
 
 The following table gives the arrival at the block's flip-flops (9,886 on
 ``clk``, 80 on ``clk_reg``) after the clock pin, on the extracted layout
-without derate (run R5, from ``scripts/clock_report.py``).
+without derate (run R6, from ``scripts/clock_report.py`` on the ECO
+database).
 
 ====== =========== ======== ========= ======== ========
 Corner Clock       Min (ns) Mean (ns) Max (ns) Spread
 ====== =========== ======== ========= ======== ========
-Slow   ``clk``     1.944    2.217     2.640    0.696
+Slow   ``clk``     1.945    2.217     2.638    0.693
 Slow   ``clk_reg`` 0.598    0.615     0.629    0.031
-Fast   ``clk``     0.848    0.971     1.165    0.317
+Fast   ``clk``     0.848    0.972     1.165    0.317
 Fast   ``clk_reg`` 0.254    0.273     0.288    0.034
 ====== =========== ======== ========= ======== ========
 
 The ``clk`` tree misses the specification's targets of 0.35 ns spread and
 2.20 ns latest arrival at the slow corner, and of 0.20 ns spread at the fast
 corner, where its latest arrival meets 1.20 ns. The spread comes from the
-branch latencies. Registers under the decoder clone ``gate_clone6`` arrive
-from 1.94 ns and those under ``gate_clone2`` up to 2.64 ns, and the ungated
-trunk alone spreads 0.395 ns (slow). The SRAM clock pins see the clock at
-0.879 to 1.579 ns (slow) and 0.371 to 0.671 ns (fast) (run R5). Nine macros
-lead their wrapper registers by at least the 0.80 ns target at the slow
-corner. The decoder's ``extrinsic1``, ``metric0`` and ``metric1`` macros
-lead by 0.693, 0.768 and 0.576 ns, and at the fast corner these three and
-``sample2`` fall short of the 0.35 ns target (0.269 to 0.345 ns). The input
-hold of those macros is met all the same.
+branch latencies. Registers under the sample gate and the decoder clone
+``gate_clone6`` arrive from 1.95 ns and those under ``gate_clone2`` up to
+2.64 ns, and the ungated trunk alone spreads 0.386 ns (slow). The SRAM clock
+pins see the clock at 0.878 to 1.578 ns (slow) and 0.371 to 0.672 ns (fast)
+(run R6). Nine macros lead their wrapper registers by at least the 0.80 ns
+target at the slow corner. The decoder's ``extrinsic1``, ``metric0`` and
+``metric1`` macros lead by 0.701, 0.775 and 0.577 ns. At the fast corner
+``extrinsic1``, ``metric1`` and ``sample2`` fall short of the 0.35 ns target
+(0.268 to 0.330 ns), while ``metric0`` meets it with 0.356 ns. The input
+hold of those macros is met all the same (run R6, frozen design).
 
 4.3 Insertion delay in the timing models
 ----------------------------------------
@@ -400,8 +422,9 @@ The Liberty models carry each tree as ``min_clock_tree_path`` and
 clock-to-output arc is referred to the clock pin with the tree included, so
 the chip's clock tree must deliver ``clk`` and ``clk_reg`` to the block's pins
 early by the insertion delay, and a clock tree tool that reads these values
-balances the block against the chip's own sinks. The models built from run
-R5 give the following values (rising edge).
+balances the block against the chip's own sinks. R6's models are written
+only after the ECO's sign-off, so the values below are those of the models
+built from run R5 (rising edge), whose tree R6 keeps.
 
 ====== ======================= =======================
 Corner ``clk`` min, max (ns)   ``clk_reg`` min, max (ns)
@@ -418,7 +441,7 @@ earlier than at any flip-flop. The models are also
 written without the clock pin's driving cell, which puts every arrival about
 0.25 ns earlier on ``clk`` and 0.13 ns on ``clk_reg`` at the slow corner. With
 the driving cell kept, the database reads flip-flop arrivals of 1.916 to
-2.607 ns (slow), within 0.03 ns of section 4.2. The chip's clock tree
+2.607 ns (slow), within about 0.03 ns of section 4.2. The chip's clock tree
 supplies its own driver, so the models' figures are the ones to balance to.
 
 5. Port timing
@@ -446,20 +469,20 @@ Scan chain 7       ``scan_in[7]``, ``scan_out[7]``             ``clk_reg`` 16 of
 Every input is assumed to be driven by an ``sg13g2_buf_4`` (clocks and
 resets included), and every output to see 10 fF. The mean arrivals are
 sign-off's, taken at every register midway between its early and its late
-arrival, and are given in the next table (run R5).
+arrival, and are given in the next table (run R6, frozen design).
 
 ====== ============== ==================
 Corner ``clk`` (ns)   ``clk_reg`` (ns)
 ====== ============== ==================
-Slow   2.191          0.604
-Typ    1.399          0.387
-Fast   0.954          0.266
+Slow   2.191          0.606
+Typ    1.399          0.389
+Fast   0.955          0.268
 ====== ============== ==================
 
-The registers on port paths lie within 0.092 ns (``clk``) and 0.017 ns
-(``clk_reg``) of the mean at the slow corner in the functional mode (run R5).
-The tightest port paths that sign-off recorded in the functional mode are
-given below (run R5).
+The registers on port paths lie within 0.091 ns (``clk``) and 0.017 ns
+(``clk_reg``) of the mean at the slow corner in the functional mode (run R6,
+frozen design). The tightest port paths that sign-off recorded in the
+functional mode are given below (run R6, frozen design).
 
 ================= ==================================== ============================
 Interface         Setup slack, slow (ns)               Hold slack, fast (ns)
@@ -473,7 +496,7 @@ Register port     8.64 (inputs), 10.02 (outputs)       0.109 (inputs), 0.16
 ================= ==================================== ============================
 
 The path from ``out_tready`` to the output data registers is the block's
-worst setup path (+0.051 ns at the slow corner), so ``out_tready`` has no
+worst setup path (+0.053 ns at the slow corner), so ``out_tready`` has no
 margin beyond its 3.3 ns budget.
 
 6. Resets
@@ -514,10 +537,10 @@ tester drives the resets directly.
 7. Scan
 =======
 
-Scan is full, with 9,966 scan flip-flops on eight chains (run R5), and no
+Scan is full, with 9,966 scan flip-flops on eight chains (run R6), and no
 chain mixes the clocks. Shifting needs ``test_mode`` and ``scan_en`` high and
 both clocks at 25 MHz. The chains are listed below with their lengths
-(run R5).
+(run R6).
 
 ======= ======================================== =========== ==============
 Chain   Ports                                    Clock       Length
@@ -530,14 +553,14 @@ Chain   Ports                                    Clock       Length
 
 A full load takes 1,413 shift cycles, 56.5 us at 25 MHz. The project's shift
 simulation on the ECO netlist passed a 1,477-bit pattern through every
-chain (run R5). Sign-off has two modes, ``func`` and ``shift``, and capture
+chain (run R6). Sign-off has two modes, ``func`` and ``shift``, and capture
 with ``test_mode`` high is not a constrained mode of its own. In functional
 use ``test_mode`` and ``scan_en`` are held at 0 and the scan inputs at a
 constant level.
 
 Every scan input meets hold with the budget's minimum delay of 0 ns. The
-tightest is ``scan_in[4]`` with 0.439 ns at the slow corner and 0.147 ns at
-the fast corner (run R5).
+tightest is ``scan_in[4]`` with 0.461 ns at the slow corner and 0.156 ns at
+the fast corner (run R6, frozen design).
 
 The timing models carry no arcs from the scan inputs, whose paths are false
 in the functional mode. Shift timing at the chip therefore uses the netlist,
@@ -565,17 +588,18 @@ A start that meets a descriptor in the same cycle, or any start while the
 block is busy, is refused and sets ``BIST_REFUSED``. While the test runs
 ``in_tready`` is low, and the test leaves the memories' contents undefined.
 The bench's self-test run passed on the ECO netlist from three random start
-states and from all ones (run R5). The test's power was not measured on its
-own.
+states and from all ones, in the ECO's sign-off, whose gate
+simulations passed 24 of 24 (run R6). The test's power was
+not measured on its own.
 
 9. Pass-cap bit
 ===============
 
 ``CONTROL`` bit 1 (``PASS_CAP``) limits every window to its first pass. It is
 added to the final database as a metal-only change on spare cells, and in
-run R5 the change is applied. It took ten spare cells and rewired 24 nets,
+run R6 the change is applied. It took the same ten spare cells as in run R5,
 and the bench measured the capped status word at 12,003 cycles against the
-12,500 of ``plan.rst``, section 8.3 (run R5). In the frozen design bit 1
+12,500 of ``plan.rst``, section 8.3 (run R6). In the frozen design bit 1
 reads as 0 and ignores writes. With the change it behaves as follows.
 
 ================================================== ===================================
@@ -593,5 +617,31 @@ writing bit 1 has no effect and every window may run three passes. The change
 keeps the outline, the pins, the taps, the placement and the clock tree of
 the frozen design, so sections 2 and 3 hold for both. The GDS, netlists,
 timing models and parasitics of the hand-off views are those of the changed
-database. One net that the change rerouted is left over its antenna ratio
-(section 1.4).
+database.
+
+The spare cells that the change took in run R6 are listed below, each with
+its distance to the logic that it joins.
+
+=================================================== =============== ========
+Spare cell                                          Cell            Distance
+=================================================== =============== ========
+``spare_g8_flop0``, now ``registers.pass_cap``      sg13g2_sdfrbp_1 5.1 um
+``spare_g57_flop0``, now ``registers.set_pass_cap`` sg13g2_sdfrbp_1 11.4 um
+``spare_g57_inv1``                                  sg13g2_inv_1    7.4 um
+``spare_g57_mux2``                                  sg13g2_mux2_1   14.9 um
+``spare_g27_nand2``                                 sg13g2_nand2_1  16.1 um
+``spare_g27_nor2``                                  sg13g2_nor2_1   19.9 um
+``spare_g27_mux2``                                  sg13g2_mux2_1   22.4 um
+``spare_g27_inv0``                                  sg13g2_inv_1    37.5 um
+``spare_g57_nor2``                                  sg13g2_nor2_1   75.5 um
+``spare_g8_mux2``                                   sg13g2_mux2_1   115.4 um
+=================================================== =============== ========
+
+The script touched 24 nets and removed 16 wires before routing them. The
+router went from 195 violations to none in 13 min 52 s at 7 threads, and the
+antenna check after the route found no violation (run R6). In run R5 one
+rerouted net (``net32067``) was left at a Metal3 ratio of 417 against 200.
+The change's script now repairs such a net without diodes, by moving its
+long Metal2 and Metal3 guides two layers up and routing it again. On R6's
+database the route left no net to repair, so that step did not run, and
+the ECO's sign-off found no net over its antenna ratio (run R6).

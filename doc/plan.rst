@@ -627,7 +627,9 @@ extracts again in a second process, and buffers every pin that comes within
 10% of its slew or capacitance limit on the extracted wires. A macro input
 gets an ``sg13g2_buf_4`` beside it for that pin alone, and any other net an
 ``sg13g2_buf_8`` beside its driver, which then drives the routed wire. This
-is done at most twice. Only
+is done at most twice, and the final stage then renames any net that
+shares an instance's name (``flow/names.tcl``), because ``insert_buffer``
+numbers both from one counter. Only
 the nets whose pins changed, or whose cells were added, moved or resized,
 lose their wires. The incremental global route gives them guides, diodes
 are added where their antenna ratio needs it, and the detailed router routes

@@ -118,6 +118,18 @@ Pass                         Violations  Note
 The router's report and ``check_antennas`` both gave 0. Sign-off counted 103
 nets rerouted, since the later passes also moved wires of neighbouring nets.
 
+An antenna check follows the route. On run R5's database the incremental
+global route ran the branch of a ``pkt_start`` copy (``net32067``, given a
+new load at ``spare_g57_mux2``) 561 um east on one Metal3 guide to
+``_133013_/A1``, with its only via up beside the mux, so the gate saw a
+Metal3 ratio of 417 against 200. A metal-only change takes no diode. The
+script therefore moves every guide of a violating net on Metal2 or Metal3
+that spans more than one gcell two layers up, gives each gcell at a pin or
+bend a guide on every layer up to Metal5, removes the net's wires and
+routes it again. On R5's database that routed the net with 886 um on Metal5
+and 29 um on Metal3, the router ended with no violation, and the antenna
+check found none (3 threads, 81 minutes in all).
+
 Run R2's final database cannot be routed incrementally. It holds 2,007 wires
 that turn onto a point with an extension (mostly at the macro pins), a
 remainder of the patch wires that its repair stage lost. The router's reader

@@ -28,14 +28,17 @@ R2   frozen RTL, names kept, ECO, fill GDS              -0.73     -4.42     -0.3
 R3   as R2, repair stage rerun         GDS              -0.73     --        --     0          0     as R2
 R4   no constant registers, fitted     GDS              +0.04     0         -0.036 0          0     2970 x 1486, 1.38 mm2
      RC, global-route repair, tree
-R5   as R4, local repair after       GDS, ECO         +0.049    0         +0.100 0          0     2970 x 1486, 1.37 mm2
+R5   as R4, local repair after         GDS, ECO         +0.049    0         +0.100 0          0     2970 x 1486, 1.37 mm2
      routing, release 1.0
+R6   as R5, slew buffered on           GDS, ECO         +0.053    0         +0.095 0          0     2970 x 1486, 1.37 mm2
+     extracted wires, release 1.1
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
 project's path listing on the saved database. The records in
-``placement.rst`` give the causes and fixes up to P6, ``route.rst``
-gives run R1, ``r2.rst`` runs R2 and R3, ``r4.rst`` run R4 and its
-trials R4b and R4c, and ``r5.rst`` run R5, the release run, with its trial
-R5a. Cell area is the standard-cell area after placement (P1 to P6)
-or after routing, before decap and fill (R1 to R5).
+``placement.rst`` give the causes and fixes up to P6, ``route.rst`` gives
+run R1, ``r2.rst`` runs R2 and R3, ``r4.rst`` run R4 and its trials R4b and
+R4c, ``r5.rst`` run R5, the run of release 1.0, with its trials R5a and R5b,
+and ``r6.rst`` run R6, the run of release 1.1. Cell area is the
+standard-cell area after placement (P1 to P6) or after routing, before
+decap and fill (R1 to R6).
