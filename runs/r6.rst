@@ -18,8 +18,9 @@ commit 302fc82 ``make signoff NUM_CORES=14`` ran the final stage again,
 signed off the frozen design, built the pass-cap ECO and ran the project's
 own checks on both. Its sign-off of the ECO was stopped by the
 out-of-memory killer, and was run alone at commit 2f897a1 (section 5),
-followed by ``make eco-record`` and ``make views``. Every stage's inputs at
-2f897a1 are those that R6 ran with.
+followed by ``make eco-record`` and ``make views``. The ECO's own checks
+were run again at 1aeadc6 (section 5). Every stage's inputs at 1aeadc6 are
+those that R6 ran with.
 
 The netlist and the databases after detailed placement, the tree and
 routing (``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``)
@@ -55,8 +56,8 @@ Every stage up to routing gave the databases of R5 (``runs/r5.rst``,
 section 2). Stage times at 11 threads were 445 s for the netlist, 95 s for
 the floorplan, 575 s for placement, 306 s for detailed placement, 190 s for
 the tree, 342 s for the repair on global-route parasitics and 2,180 s for
-routing, longer than R5's because a trial of the repair stage and a CI run
-shared the machine.
+routing, longer than R5's because trials of the repair stage and of the
+ECO script shared the machine.
 
 3. Repair after routing
 =======================
@@ -116,7 +117,7 @@ the stage's own extraction. The second round of R6 buffered
 
 ``insert_buffer`` numbers buffers and their nets from one counter, so 27 of
 the new nets took the name of another buffer (``eco_slew35502`` and
-others). The first sign-off of R6 stopped on that: Yosys refused the
+others). The first sign-off of R6 failed on that: Yosys refused the
 netlist (``Failed to detect width for identifier \eco_slew35502``), and
 seven nets had no parasitics. That sign-off was stopped, the final stage
 was given ``flow/names.tcl``, which renames such nets (302fc82), and the
