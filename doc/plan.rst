@@ -621,16 +621,18 @@ bring its slew to 0.10 ns at a cost of 0.10 ns on every path, so there is
 none. The feed carries the root and the six macro buffers of section 10.4.4,
 seven loads against the fanout limit of 8.
 
-The trunk nets carry the non-default rule ``clock_trunk`` of twice the width
-(0.40 um) and twice the spacing (0.42 um) on Metal2 to Metal5, the layers of
-every clock net. Double width halves the wire resistance, and double spacing
-keeps the coupling near that of a single wire. The estimates below use the
-fitted clock RC of ``flow/wire_rc.tcl``, which does not see the rule, so the
-routed trunk will be a little faster than estimated. On trial T2 sign-off
-found 38 of the trunk nets only partly extracted. Their wires were whole
-after detailed routing and open after the repair stage's rerouting
-(``runs/t2.rst``), and the cause is open. The values are given in
-the following table.
+The trunk nets take the default wire rule on Metal2 to Metal5, the layers of
+every clock net. On trial T2 they carried a rule of twice the width and twice
+the spacing. Detailed routing connected them, but the repair stage's
+incremental rerouting, which reroutes neighbouring nets as well as the
+changed ones, rewired 65 of the 70 trunk nets and left 38 of them open, with
+73 Min_Area markers on the same nets and on no other (``runs/t2.rst``). No
+way to keep the router off those nets was found, so the rule was dropped.
+At the default width a trunk branch of 742.6 um adds about 0.02 ns of wire
+delay at the slow corner over the double width, the same on every branch of
+a level, so the skew of the derivation does not change. The estimates below
+use the fitted clock RC of ``flow/wire_rc.tcl``, which is that of the default
+width. The values are given in the following table.
 
 =========== ================ ====================== ======================
 Direction   Resistance       Capacitance, slow      Capacitance, fast

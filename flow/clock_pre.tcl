@@ -486,12 +486,14 @@ dict for {feed macros} $macro_feeds {
 # ------------------------------------------------------------------------------
 # Wire rule
 # ------------------------------------------------------------------------------
-# Trunk wires run at double width, which halves their resistance, and double
-# spacing, which keeps their coupling to signals near that of a single wire.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# Trunk wires take the default rule, as every other net does. With a rule of
+# double width and spacing (clock_trunk, trial T2), detailed routing connected
+# the trunk, but the repair stage's incremental rerouting, which also reroutes
+# neighbouring nets, changed the wires of 65 of the 70 trunk nets and left 38
+# of them open, with 73 Min_Area markers, all on those nets (runs/t2.rst).
+# The delay estimates of doc/plan.rst 10.4 use the fitted clock RC, which is
+# that of the default width.
+puts "Trunk: [llength $trunk_nets] nets on the default wire rule"
 
 # ------------------------------------------------------------------------------
 # Local trees
