@@ -34,6 +34,13 @@ Two ``dbFill`` bars         0.284965         byte-identical
 Same bars on a ground net   0.313705         --
 =========================== ================ ==========================
 
+The probe was repeated with sign-off itself (``signoff`` 1.6d). The same
+two ``dbFill`` bars were written into a copy of R6's ``6_final.odb``, and
+``signoff run signoff/pusch.toml --only parasitics`` was run on the copy and
+on the original (391 and 408 s at one thread). The three SPEFs of the copy
+equal the original's but for the date line, and ``net34421`` holds
+0.284965 pF in both.
+
 The extraction leaves out fill held in the database, so sign-off cannot
 time the layout as drawn. This stands in ``signoff/pending`` under
 ``fill_timing``, with a reason that starts with 'tool:', and the fill stays
