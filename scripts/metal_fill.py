@@ -161,6 +161,27 @@ def keep_apart(boxes, space, kept, buckets):
     return added
 
 
+def spacing_misses(boxes, space):
+    """Pairs of boxes that are closer than space in both x and y, or overlap."""
+    size = 10 * space
+    buckets, misses = {}, []
+    for box in boxes:
+        left, bottom, right, top = box
+        for column in range(left // size, right // size + 1):
+            for row in range(bottom // size, top // size + 1):
+                buckets.setdefault((column, row), []).append(box)
+    for box in boxes:
+        left, bottom, right, top = box
+        columns = range((left - space) // size, (right + space) // size + 1)
+        rows = range((bottom - space) // size, (top + space) // size + 1)
+        near = {other for column in columns for row in rows for other in buckets.get((column, row), ())}
+        for other in near:
+            if other < box and max(other[0] - right, left - other[2]) < space \
+                    and max(other[1] - top, bottom - other[3]) < space:
+                misses.append((box, other))
+    return misses
+
+
 def fill_free(free, sizes, between, scratch, marker, kept, buckets):
     """Fill boxes in a free region, largest shapes first."""
     added = []
@@ -253,6 +274,11 @@ def fill_tile(task):
                 else:
                     rest.insert(polygon)
             found += fill_free(rest, sizes, between, scratch, marker, [], {})
+            # One site cut back can leave several rectangles, and they and the
+            # boxes filled into the rest can come closer than the fill space
+            # (run R7: two Metal4 rectangles of one site 0.41 um apart, M4Fil.b),
+            # so the larger of two such boxes is kept.
+            found = keep_apart(sorted(found, key=lambda box: (-area_of([box]), box)), um(between), [], {})
             grown = {}
             for box in found:
                 x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
@@ -484,6 +510,12 @@ def main():
         boxes, row = fill_layer(at, done, tiles, windows, members, shifted, shifted_members, die, args)
         if any(value % um(GRID_UM) for box in boxes for value in box):
             sys.exit(f"metal_fill: {name} fill is off the {GRID_UM} um grid")
+        close = spacing_misses(boxes, um(LAYERS[at][4]))
+        if close:
+            left, bottom, right, top_ = close[0][0]
+            sys.exit(f"metal_fill: {len(close)} pairs of {name} fill boxes closer than {LAYERS[at][4]} um, "
+                     f"first at ({left * layout.dbu:.3f}, {bottom * layout.dbu:.3f}, "
+                     f"{right * layout.dbu:.3f}, {top_ * layout.dbu:.3f}) um")
         shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
         for box in boxes:
             shapes.insert(db.Box(*box))
