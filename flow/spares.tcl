@@ -19,7 +19,8 @@ lassign [pusch::core_box] core_x0 core_y0 core_x1 core_y1
 # Candidate points lie on a triangular grid of pitch 225 um, and a point in a
 # macro or its halo moves out past the nearest edge, far enough for a group of
 # two rows and 40 um to stand clear of it. Groups then go to
-# the fewest candidates that bring every cell within 130 um of one. That
+# the fewest candidates that bring every cell, and every free part of the
+# core, within 130 um of one. That
 # leaves 20 um of the 150 um limit for legalization and the repairs after
 # it, which moved the farthest cell 8 um in run R1. Cells are counted in
 # 20 um bins to keep this quick.
@@ -83,6 +84,10 @@ for {set y [expr {$core_y0 + $rise / 2.0}]} {$y < $core_y1} {set y [expr {$y + $
     incr line
 }
 
+# The bins to cover are those of the placed cells and every bin of the core
+# outside the macros and their halos. Cells that come later, such as the
+# clock tree's, can stand where global placement left no cell: in run R7 a
+# group buffer of the tree stood 161 um from its nearest group.
 set bins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -90,6 +95,14 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     dict set bins "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" [list $x $y]
+}
+for {set x [expr {$core_x0 + $bin / 2.0}]} {$x < $core_x1} {set x [expr {$x + $bin}]} {
+    for {set y [expr {$core_y0 + $bin / 2.0}]} {$y < $core_y1} {set y [expr {$y + $bin}]} {
+        set key "[expr {int($x / $bin)}],[expr {int($y / $bin)}]"
+        if {![dict exists $bins $key] && [pusch::free_point $x $y $keepouts]} {
+            dict set bins $key [list $x $y]
+        }
+    }
 }
 
 proc pusch::covered {point bins reach} {
