@@ -782,6 +782,33 @@ tap arrivals by 0.10 ns after routing, and the builder's levels take 0.10 to
 0.22 ns each, so that local trees of equal depth still differ by up to
 0.17 ns at the slow corner.
 
+Run R7 built the tree on its own placement and routed it with the trunk on
+the default rule (``runs/r7.rst``, section 6). Its figures, from
+sign-off's extraction, are compared with the derivation below.
+
+=============================== ========= ========= =========
+Figure                          Target    Derived   R7
+=============================== ========= ========= =========
+Register skew, slow             0.35 ns   0.13 ns   0.481 ns
+Register skew, fast             0.20 ns   0.06 ns   0.235 ns
+Latest register, slow           2.20 ns   2.30 ns   2.469 ns
+Latest register, fast           1.20 ns   1.05 ns   1.167 ns
+Smallest macro lead, slow       0.80 ns   1.13 ns   1.007 ns
+Smallest macro lead, fast       0.35 ns   0.44 ns   0.414 ns
+=============================== ========= ========= =========
+
+The tap buffers' outputs arrive at 1.407 to 1.444 ns in the west half of
+the trunk and at 1.509 to 1.674 ns in the east half at the slow corner, so
+the trunk alone spreads 0.27 ns, which the derivation does not hold. The
+two halves leave the root together, and the east half falls behind at each
+level below it, where its branches route around the decoder's macro island
+(``clock_trunk_2_3`` holds 1,208 um of wire, its mirror 538 um). Below the
+taps the groups take 0.66 to 0.78 ns, except the 261 registers of
+``decoder_gate.gate`` at 0.84 to 0.86 ns, which are the latest of the
+design. A trunk matched to the detours, with its east nodes and branches
+placed clear of the island or delay added on the west branches after
+routing, is left for a further attempt.
+
 10.4.6 Targets
 ~~~~~~~~~~~~~~
 
@@ -898,6 +925,15 @@ those nets are not kept clear. On run R6's layout this kept 1,222 nets
 (1,019 of them clock nets, 207 mm of wire) clear, and cut the fill's cost
 on the worst setup path from 0.286 to 0.075 ns.
 
+On run R7 the fill reached 37.0% global on Metal2 to Metal5, two points
+above the rule, with worst windows of 28.7, 28.1, 30.2 and 33.5% (3.7, 3.1,
+5.2 and 8.5 points above it), and kept clear of 918 nets, 815 of them clock
+nets (``runs/r7.rst``, section 5). Its stream held two Metal4 rectangles of
+one site 0.41 um apart (M4Fil.b), because a site cut back from the drawn
+metal can leave several rectangles. The boxes of each pass are now kept
+apart by the fill space, and the script stops on any pair of boxes closer
+than that.
+
 Repair at the slow corner counts the fill as capacitance per micron of
 routed wire on each layer (``flow/fill_allowance.tcl``), fitted over every
 signal net of run R6 with this fill taken as grounded: 0.0050, 0.0189,
@@ -921,7 +957,9 @@ It fails on any negative slack with the fill. Grounded fill is an upper
 bound on the added capacitance, since real fill floats. A floating model
 was tried and not built, because the extraction rules give no coupling
 between a wire and fill 0.6 um or more away, so there is nothing for charge
-conservation to share out.
+conservation to share out. On run R7 the fill took 0.016 ns from the worst
+setup path (+0.049 to +0.032 ns, ``func``, slow corner) and gave hold
+0.004 ns (+0.075 to +0.079 ns, fast corner).
 
 10.6 RTL freeze
 ---------------

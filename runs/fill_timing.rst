@@ -26,13 +26,13 @@ were placed 0.6 um above and below the 975 um Metal3 segment of
 new ground net. The net's total capacitance in the nominal SPEF is given in
 the following table.
 
-=========================== ================ ==========================
-Case                        ``net34421`` (pF) SPEF against no fill
-=========================== ================ ==========================
-No fill                     0.284965         --
-Two ``dbFill`` bars         0.284965         byte-identical
-Same bars on a ground net   0.313705         --
-=========================== ================ ==========================
+=========================== ================== ==========================
+Case                        ``net34421`` (pF)  SPEF against no fill
+=========================== ================== ==========================
+No fill                     0.284965           --
+Two ``dbFill`` bars         0.284965           byte-identical
+Same bars on a ground net   0.313705           --
+=========================== ================== ==========================
 
 The probe was repeated with sign-off itself (``signoff`` 1.6d). The same
 two ``dbFill`` bars were written into a copy of R6's ``6_final.odb``, and
