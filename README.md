@@ -42,10 +42,11 @@ misses its skew. The first two are fixed on the main branch since
 **The block is not signed off.** The ECO database's sign-off ends in
 SIGNOFF OPEN with 28 checks passed and `drc` open on TM2.c alone. The
 frozen design's ends in SIGNOFF OPEN with 27 passed and `drc` open on TM2.c
-and on the two M4Fil.b markers of its fill. Setup and hold are met in both modes at every corner, without the
-metal fill in sign-off and with it in `scripts/fill_timing.py`. Slew, capacitance and fanout, the
-netlist against the RTL, LVS, routing, antennas, IR drop, clock slew, the
-bench and the gate simulations pass. What is left:
+and on the two M4Fil.b markers of its fill. Setup and hold are met in both
+modes at every corner, without the metal fill in sign-off and with it in
+`scripts/fill_timing.py`. Slew, capacitance and fanout, the netlist against
+the RTL, LVS, routing, antennas, IR drop, clock slew, the bench and the
+gate simulations pass. What is left:
 
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
