@@ -20,8 +20,10 @@ report. The ECO's sign-off, its record and the views were run again alone
 afterwards (section 8).
 
 Sign-off met setup and hold in both modes at every corner, and so did the
-project's timing with the fill. Three things keep R7 from being a release,
-and each is fixed on the main branch since, without a run:
+project's timing with the fill. Since its ECO sign-off had to be run again,
+R7 cannot be the run of record of a release, and three findings would have
+kept it from one in any case. The first two are fixed on the main branch
+since, without a run, and the third stays open:
 
 - The fill drew two Metal4 fill rectangles 0.41 um apart, against the
   rule's 0.42 um (M4Fil.b, section 5). The pending row for TM2.c named every
@@ -300,13 +302,16 @@ ran on that folder's files: scan shift and reset pass, the clock report
 fails as on the frozen design (skew 0.481 and 0.235 ns, insertion delay
 2.478 and 1.171 ns, every lead met), the current density passes, and the
 timing with the fill passes at +0.032 ns of setup (slow) and +0.077 ns of
-hold (fast). The views stopped on the missing sign-off report.
+hold (fast). Those inputs, the extraction and the IR solution, had been
+written whole before the stop, and the own checks were not run again
+after the second sign-off. The views stopped on the missing sign-off
+report.
 
 The ECO's sign-off was then run alone at 10 threads, from the same patched
 tree and database (``signoff run signoff/pusch_eco.toml -j 10 --record``),
 followed by ``make eco-record`` and ``make views``. It gave SIGNOFF OPEN
-with 28 checks passed and ``drc`` open on TM2.c alone: the ECO's own fill
-drew no pair of boxes too close. Routing (0 of 83,944 nets open), LVS,
+with 28 checks passed and ``drc`` open on TM2.c alone; the ECO's own fill,
+drawn by the same script, had no M4Fil.b marker. Routing (0 of 83,944 nets open), LVS,
 ``frozen`` (8 of 8), equivalence and ``rtl`` against the patched RTL, the
 gate simulations (24 of 24) and the goals pass, with a capped status
 latency of 12,004 cycles against 12,500. Setup is +0.049 ns at the slow
