@@ -184,7 +184,7 @@ and pytest.
 |---|---|
 | `make ci` | Model tests, sign-off lock to mutants, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
 | `make place`, `make cts`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
-| `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), and after it signed off with its own checks (`eco-sign`); then the hand-off views |
+| `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), and after it signed off with its own checks (`eco-sign`); then the hand-off views |
 | `make scan-sim`, `make reset-sim`, `make clock-report` | One own check at a time |
 | `make views` | Hand-off views of the ECO database into `build/views` (GDS, netlists, LEF, Liberty and SPEF at each corner, SDC, reports), after `make signoff` |
 | `python3 model/gen_cases.py` | Writes the bench cases |
