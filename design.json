@@ -24,6 +24,7 @@
     "rtl/register_port.sv",
     "rtl/registers.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/rotation_table.sv",
     "rtl/sample_store.sv",
     "rtl/sequencer.sv",

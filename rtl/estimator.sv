@@ -995,8 +995,11 @@ module estimator #(
     .cosine (table_value)
   );
 
+  // The fold is used by the lookups of slot[1] and slot[2]. In the slot[0]
+  // cycle the product that loads the pair is still landing, so the pair holds
+  // what was there before, random after power-up.
   always_ff @(posedge clk) begin
-    if (checking && slot != '0) begin
+    if (checking && slot[2:1] != '0) begin
       table_mirror : assert (phase_mirror[14:7] == 8'(-phase[14:7]));
     end
   end

@@ -42,6 +42,7 @@ module pusch #(
   logic core_rst_n;
   logic port_rst_n;
   logic port_core_rst_n;
+  logic register_rst_n;
 
   reset_sync core_reset (
       .clk       (clk),
@@ -57,12 +58,22 @@ module pusch #(
       .rst_n_out (port_rst_n)
   );
 
-  // Port reset released on clk, for the core side of the crossing
-  reset_sync port_core_reset (
+  // The core side of the crossing and the register file take their resets on
+  // a clk edge. An asynchronous clear there would reach the write enables,
+  // the read data and the acknowledge, whose flops that reset does not clear,
+  // within a cycle.
+  reset_sync_clocked port_core_reset (
       .clk       (clk),
       .rst_n_in  (rst_reg_n),
       .test_mode (test_mode),
       .rst_n_out (port_core_rst_n)
+  );
+
+  reset_sync_clocked register_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (register_rst_n)
   );
 
   // =========================================================================
@@ -153,7 +164,7 @@ module pusch #(
       .reg_ack    (reg_ack),
       .reg_rdata  (reg_rdata),
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (register_rst_n),
       .rst_port_n (port_core_rst_n),
       .acc_valid  (acc_valid),
       .acc_we     (acc_we),
@@ -180,7 +191,7 @@ module pusch #(
 
   registers registers (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (register_rst_n),
       .acc_valid      (acc_valid),
       .acc_we         (acc_we),
       .acc_addr       (acc_addr),
@@ -192,8 +203,10 @@ module pusch #(
       .bist_refuse    (bist_refuse),
       .busy           (busy),
       .bist_run       (bist_run),
-      .status_accept  (status_ready),
-      .status_word    (status_word),
+      .out_tvalid     (out_tvalid),
+      .out_tready     (out_tready),
+      .out_tdata      (out_tdata),
+      .out_tlast      (out_tlast),
       .bist_done      (bist_done),
       .bist_fail      (bist_fail),
       .set_dmrs_phase (set_dmrs_phase),

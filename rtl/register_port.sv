@@ -44,7 +44,9 @@ module register_port (
   logic [31:0]  hold_wdata;
   logic [31:0]  xrdata;
 
+  logic         reset_level;
   logic         reset_seen;
+  logic [1:0]   request_delay;
   logic         req_dropped;
 
   sync_2ff ack_sync (
@@ -54,20 +56,31 @@ module register_port (
       .q     (ack_seen)
   );
 
-  // Not reset: both flops sample during the port reset, which holds for at
+  // The port reset is asserted asynchronously, so its level is sampled once,
+  // here, and every decision below takes this copy. reg_req is delayed to
+  // match, so req_dropped sees the request in exactly the cycles of the reset.
+  sync_2ff reset_sample (
+      .clk   (clk_reg),
+      .rst_n (1'b1),
+      .d     (~rst_reg_n),
+      .q     (reset_level)
+  );
+
+  // Not reset: these flops sample during the port reset, which holds for at
   // least three cycles with the clock running. req_dropped records whether
   // reg_req was low in any cycle of this reset, the synchronizer's cycles
   // included, so a request raised during or just after the reset is taken and
   // one held high through all of it is not.
   always_ff @(posedge clk_reg) begin
-    reset_seen <= ~rst_reg_n;
+    request_delay <= {request_delay[0], reg_req};
+    reset_seen    <= reset_level;
   end
 
   always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n && !reset_seen) begin
-      req_dropped <= ~reg_req;
-    end else if (!rst_reg_n) begin
-      req_dropped <= req_dropped | ~reg_req;
+    if (reset_level && !reset_seen) begin
+      req_dropped <= ~request_delay[1];
+    end else if (reset_level) begin
+      req_dropped <= req_dropped | ~request_delay[1];
     end
   end
 

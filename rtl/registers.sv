@@ -20,8 +20,12 @@ module registers (
     input  logic        bist_refuse,
     input  logic        busy,
     input  logic        bist_run,
-    input  logic        status_accept,
-    input  logic [31:0] status_word,
+
+    // Output stream, for the status word counters
+    input  logic        out_tvalid,
+    input  logic        out_tready,
+    input  logic [31:0] out_tdata,
+    input  logic        out_tlast,
 
     // Self-test results
     input  logic        bist_done,
@@ -109,6 +113,32 @@ module registers (
   end
 
   // -------------------------------------------------------------------------
+  // Values from the core
+  // -------------------------------------------------------------------------
+  // The core reset clears the core's flops at once, while this file is
+  // cleared on a clk edge. Core values therefore reach the counters and the
+  // read data only through these flops, so that each access and each count
+  // sees one value of them.
+  logic        status_beat;
+  logic [31:0] status_copy;
+  logic [14:0] core_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_beat <= 1'b0;
+    end else begin
+      status_beat <= out_tvalid & out_tready & out_tlast;
+    end
+  end
+
+  // Not reset: sampled in every cycle, and read only in the cycle after the
+  // status word's handshake or by an access
+  always_ff @(posedge clk) begin
+    status_copy <= out_tdata;
+    core_status <= {bist_fail, bist_done, bist_run, busy};
+  end
+
+  // -------------------------------------------------------------------------
   // Status word counters
   // -------------------------------------------------------------------------
   logic [15:0] status_count;
@@ -120,24 +150,29 @@ module registers (
       status_count <= 16'd0;
       crc_count    <= 16'd0;
       last_status  <= 32'd0;
-    end else if (status_accept) begin
+    end else if (status_beat) begin
       status_count <= status_count + 16'd1;
-      crc_count    <= crc_count + {15'd0, status_word[0]};
-      last_status  <= status_word;
+      crc_count    <= crc_count + {15'd0, status_copy[0]};
+      last_status  <= status_copy;
     end
   end
 
   // -------------------------------------------------------------------------
   // Read
   // -------------------------------------------------------------------------
-  logic bist_pass;
+  logic [11:0] status_fail;
+  logic        status_done;
+  logic        status_run;
+  logic        status_busy;
+  logic        bist_pass;
 
-  assign bist_pass = bist_done & (bist_fail == 12'd0);
+  assign {status_fail, status_done, status_run, status_busy} = core_status;
+  assign bist_pass = status_done & (status_fail == 12'd0);
 
   always_comb begin
     case (acc_addr)
       ADDR_ID:          acc_rdata = BLOCK_ID;
-      ADDR_STATUS:      acc_rdata = {4'd0, bist_fail, 11'd0, bist_refused, bist_pass, bist_done, bist_run, busy};
+      ADDR_STATUS:      acc_rdata = {4'd0, status_fail, 11'd0, bist_refused, bist_pass, status_done, status_run, status_busy};
       ADDR_DMRS_PHASE:  acc_rdata = {8'd0, dmrs_phase};
       ADDR_DMRS_SHIFT:  acc_rdata = {28'd0, dmrs_shift};
       ADDR_LLR_SHIFT:   acc_rdata = {28'd0, llr_shift};

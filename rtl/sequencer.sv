@@ -102,24 +102,31 @@ module sequencer (
   // -------------------------------------------------------------------------
   // Self-test arbitration
   // -------------------------------------------------------------------------
-  // The start request is registered and judged one cycle later, when
+  // A start that meets a waiting RESET word is refused in the cycle of the
+  // write. Any other start is registered and judged one cycle later, when
   // pkt_start shows whether a descriptor was taken in the cycle of the write.
+  // reset_pending is judged at the write, because the RESET word can leave at
+  // the end of that cycle.
   logic bist_request;
   logic reset_pending;
+  logic bist_open;
   logic bist_grant;
+
+  assign bist_open = bist_start_req & ~reset_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
     end else begin
-      bist_request <= bist_start_req;
+      bist_request <= bist_open;
     end
   end
 
-  assign bist_grant = bist_request & (state == IDLE) & ~pkt_start & ~ingress_active & ~reset_pending;
+  assign bist_grant = bist_request & (state == IDLE) & ~pkt_start & ~ingress_active;
 
-  // The input stream stays closed from the write until the request is judged
-  assign ingress_enable = (state == IDLE) & ~bist_start_req & ~bist_request;
+  // The input stream stays closed from the write until the request is judged,
+  // for a start that can still be granted
+  assign ingress_enable = (state == IDLE) & ~bist_open & ~bist_request;
 
   // -------------------------------------------------------------------------
   // Phase completion
@@ -238,7 +245,7 @@ module sequencer (
       bist_refuse <= 1'b0;
     end else begin
       bist_accept <= bist_grant;
-      bist_refuse <= bist_request & ~bist_grant;
+      bist_refuse <= (bist_request & ~bist_grant) | (bist_start_req & reset_pending);
     end
   end
 
