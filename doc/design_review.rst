@@ -105,8 +105,9 @@ C2    serious  A request raised during a port reset longer The front end records
                than one cycle was never acknowledged       was low in any cycle of the reset        over reset lengths 3 and 10 with the
                                                            (interface.rst 6.2)                      request raised in and after the reset;
                                                                                                     ``test=reg_reset``
-C3    minor    The plan still named L = 2, and the cycle   plan.rst 1 and ``model/cycles.py`` name  ``python3 model/cycles.py --check``
-               model left out the turn-back loop           L = 1 and count the loop
+C3    minor    The plan's L differed from the RTL's, and   plan.rst 1 and ``model/cycles.py`` name  ``python3 model/cycles.py --check``
+               the cycle model left out the turn-back loop L = 2, the RTL's default, and count the
+                                                           loop
 C4    minor    The z layout in the LLR memories differed   The layout is the estimator's own        Estimator unit test against the model
                from the RTL's                              (plan.rst 5.1, 9.2)
 C5    minor    A self-test start after a core reset is     Stated in interface.rst 5.4              ``test=bist``
@@ -120,7 +121,8 @@ C7    minor    The lane choice rested on one bench window  The cycle model confi
 
 The review found the turn to the group centre, the ignored symbols, the
 forced boundaries on both first half-iterations and the two LLR steps per
-write sound, and reproduced the bench's latency of 41,354 cycles at L = 1.
+write sound. At L = 2 the cycle model gives the workload window 39,828
+cycles, against 40,078 on the bench.
 
 5. Review of the pass cap
 =========================

@@ -562,9 +562,10 @@ with the clock running.
 Reset         Clock       Minimum length        Effect
 ============= =========== ===================== ============================================
 ``rst_n``     ``clk``     3 cycles (24.4 ns)    Clears the core. ``in_tready`` and
-                                                ``out_tvalid`` are low. After release
-                                                ``in_tready`` rises within four cycles and a
-                                                RESET status word is sent first
+                                                ``out_tvalid`` are low. By the fourth
+                                                rising edge of ``clk`` after the release
+                                                ``in_tready`` is high, and a RESET status
+                                                word is sent first
 ``rst_reg_n`` ``clk_reg`` 3 cycles (60 ns)      Clears the register port front end.
                                                 ``reg_ack`` is low and ``reg_rdata`` is 0,
                                                 and the registers keep their values. Requests
@@ -578,10 +579,13 @@ the MAC buffer must accept it. A register access raised while ``rst_n`` is
 low waits for its release and is then performed once. Stream traffic does not
 see ``rst_reg_n``.
 
-Inside the block the path from each reset pin to its synchronizers is
-bounded to one core period without clock latency, and it has no hold
-relation. With ``test_mode`` high both synchronizers are bypassed, so the
-tester drives the resets directly.
+The register file and the ``clk`` side of the register port take both
+resets through synchronizers on ``clk`` that assert them on a ``clk`` edge as
+well, so they enter a reset at the second or third rising edge of ``clk``
+after it is asserted (``interface.rst``, section 6). Inside the block the
+path from each reset pin to its synchronizers is bounded to one core period
+without clock latency, and it has no hold relation. With ``test_mode`` high
+every synchronizer is bypassed, so the tester drives the resets directly.
 
 7. Scan
 =======
@@ -628,8 +632,8 @@ Step Action
 1    Wait until the block is idle (``STATUS.BUSY`` low, no packet in progress,
      the RESET status word accepted)
 2    Write ``CONTROL`` with bit 0 set (0x1, or 0x3 to keep the pass cap set)
-3    Poll ``STATUS`` until ``BIST_DONE`` is set, about 28,300 ``clk`` cycles
-     (230 us at 122.88 MHz)
+3    Poll ``STATUS`` until ``BIST_DONE`` is set, at most 28,285 ``clk`` cycles
+     (230 us at 122.88 MHz) after the write's ``reg_ack`` rises
 4    Read ``BIST_PASS`` and the failing memories in ``BIST_FAIL``
 ==== =========================================================================
 

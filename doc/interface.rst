@@ -107,16 +107,17 @@ window, DMRS symbols included, is ignored and may hold any data.
 Outside reset, ``in_tready`` is high while the block waits for a descriptor
 and stays high for every beat of a packet, so a packet can be sent without
 gaps. After the last beat ``in_tready`` stays low until the packet's status
-word has been accepted on the output. It is also low while the memory
-self-test runs and while ``rst_n`` is asserted.
+word has been accepted on the output, and rises within three ``clk`` cycles of
+that handshake. It is also low while the memory self-test runs and while
+``rst_n`` is asserted.
 
 3.5 Packet errors
 -----------------
 
 A packet that fails is not processed. The beats are discarded up to and
 including ``in_tlast``, and a lone status word reports the error with zero
-passes. The checks are applied in the order of the table, and the first that
-fails sets the code.
+passes. The status word follows the packet's ``in_tlast``. The checks are
+applied in the order of the table, and the first that fails sets the code.
 
 ==== ============ ============================================================
 Code Name         Cause
@@ -149,7 +150,7 @@ The status word is laid out as follows.
 ======= =========== ===========================================================
 Bits    Field       Meaning
 ======= =========== ===========================================================
-0       CRC_OK      The CRC-24A of the decoded block passed
+0       CRC_OK      The CRC-24A of the decoded block passed; 0 with an error
 2:1     PASSES      Passes run, 0 to 3
 5:3     ERROR       Error code (section 3.5), 0 for none
 7:6     --          0
@@ -171,14 +172,16 @@ them until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata`` valid
 (0 for a write) and stays high until ``reg_req`` falls. ``reg_ack`` then falls,
 and the host raises the next request only once ``reg_ack`` is low. Each
 access is performed exactly once in the ``clk`` domain, between the rise of
-``reg_req`` and the rise of ``reg_ack``. An access takes about 12 ``clk_reg``
-cycles.
+``reg_req`` and the rise of ``reg_ack``. Outside the resets and at the rated
+clocks, ``reg_ack`` rises at most 12 ``clk_reg`` cycles after the rise of
+``reg_req``.
 
 5.2 Register map
 ----------------
 
 ``reg_addr`` selects one 32-bit register. Unlisted addresses read as 0 and
-ignore writes, as do writes to read-only registers and fields.
+ignore writes, as do writes to read-only registers and fields. Bits outside
+the listed fields read as 0 and ignore writes.
 
 ======= ============= ==== ============ =========================================
 Address Name          Type Reset        Fields
@@ -220,8 +223,9 @@ status word. BIST_RUN is high while the self-test runs. BIST_DONE is set when
 a self-test ends, and BIST_PASS then says whether all twelve memories passed.
 BIST_FAIL has one bit per memory, in the order sample0 to sample3, llr0,
 llr1, extrinsic0, extrinsic1, metric0, metric1, reference0, reference1 (bit
-16 is sample0). BIST_REFUSED is set when a start is refused and cleared when
-one is accepted.
+16 is sample0). BIST_DONE, BIST_PASS and BIST_FAIL are cleared when a start is
+accepted. BIST_REFUSED is set when a start is refused and cleared when one is
+accepted.
 
 DMRS_PHASE holds the base sequence of the DMRS. Code c of subcarrier k stands
 for phase(k) = 2c - 3, in units of pi/4. The reset value is base sequence 0 of
@@ -255,9 +259,11 @@ A descriptor accepted in the same ``clk`` cycle as the write wins, and the
 start is then refused. A refused start sets STATUS.BIST_REFUSED and has no
 other effect. While the self-test runs ``in_tready`` is low, so no window is
 accepted, and a second start is refused. A start is also refused while the
-RESET status word of section 6.1 waits for ``out_tready``. The test runs March C- on the
-twelve memories, two at a time, and takes about 28,300 ``clk`` cycles. It
-leaves the memories' contents undefined, which no later window depends on.
+RESET status word of section 6.1 waits for ``out_tready``. The test runs
+March C- on the twelve memories, two at a time, and takes 28,285 ``clk``
+cycles from the cycle in which the start write is performed to the setting of
+BIST_DONE. It leaves the memories' contents undefined, which no later window
+depends on.
 
 The self-test neither uses nor changes PASS_CAP. Bit 1 of a CONTROL write is
 stored whether the start in the same write is accepted or refused. A write
@@ -268,19 +274,23 @@ the test takes its value.
 =========
 
 Each reset acts on its own domain alone, is asserted asynchronously and is
-released through a two-stage synchronizer on its clock. Its minimum length is
-three cycles of that clock, with the clock running, which covers the
-synchronizers and the handshake between the domains.
+released through a two-stage synchronizer on its clock. The register file and
+the ``clk`` side of the register port take both resets through two-stage
+synchronizers on ``clk`` that assert them on a ``clk`` edge as well, so they
+enter a reset at the second or third rising edge of ``clk`` after it is
+asserted. The minimum length of each reset is three cycles of its clock, with
+the clock running, which covers the synchronizers and the handshake between
+the domains.
 
 6.1 Core reset
 --------------
 
 While ``rst_n`` is low, ``in_tready`` and ``out_tvalid`` are low, the window in
 progress and any output are abandoned, and every register returns to its
-reset value. Within four ``clk`` cycles of the release, ``in_tready`` rises
-and the block sends a lone status word with ERROR = RESET and SEQUENCE = 0
-before any other output. It ends, and so marks as invalid, any output packet
-that the reset cut.
+reset value when the register file enters the reset. By the fourth rising edge of ``clk`` after the release,
+``in_tready`` is high, and the block sends a lone status word with
+ERROR = RESET and SEQUENCE = 0 before any other output. It ends, and so
+marks as invalid, any output packet that the reset cut.
 
 PASS_CAP and its shadow copy return to 0, so the first window after the
 reset runs uncapped unless PASS_CAP is written before its descriptor is
@@ -291,8 +301,10 @@ perform it after the release (see below). A read after the acknowledge shows
 which. A window whose descriptor is accepted before that ``reg_ack`` rises
 may run capped or uncapped, but never capped if the read shows 0.
 
-A register access that the core had performed before ``rst_n`` was asserted
-is acknowledged, even if the reset comes before the acknowledge reaches
+The core performs register accesses until the register file enters the reset,
+and an access performed until then counts as performed before the reset. A
+register access that the core had performed before ``rst_n`` was asserted is
+acknowledged, even if the reset comes before the acknowledge reaches
 ``clk_reg``. It is never performed again. An access that the core had not yet
 performed waits for the release of ``rst_n`` and is then performed once.
 
@@ -305,10 +317,11 @@ the registers, PASS_CAP included, keep their values. An abandoned CONTROL
 write thus leaves PASS_CAP at its old or its new value, and a read after the
 reset shows which. A request that is high in every
 ``clk_reg`` cycle of the reset is taken as held through it and not as a new
-one, and the port waits for ``reg_req`` to fall. Otherwise a request raised
-during the reset or in any cycle after the release is performed once, after
-the port has left reset (two ``clk_reg`` cycles after the release). Stream
-traffic is not affected.
+one, and the port waits for ``reg_req`` to fall. The host then drops
+``reg_req``, and that request is never acknowledged. Otherwise a request
+raised during the reset or in any cycle after the release is performed once,
+after the port has left reset (two ``clk_reg`` cycles after the release).
+Stream traffic is not affected.
 
 6.3 Both resets
 ---------------
