@@ -199,11 +199,17 @@ clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(RESULTS)/4_cts.sdc \
 	    $(CLOCK_LIMITS) --out build/clock_report/cts
 
+# The bench from random power-up states, with the design's assertions on
+.PHONY: random-start
+random-start:
+	$(PYTHON) scripts/random_start_bench.py --work build/sims/random_start --jobs $(NUM_CORES)
+
 # Every part runs even after one fails, so that a landing sees all its faults.
 ci:
 	status=0; \
 	$(PYTHON) -m pytest -q model/tests || status=1; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants || status=1; \
+	$(MAKE) --no-print-directory random-start || status=1; \
 	if $(MAKE) --no-print-directory place; then \
 	    $(MAKE) --no-print-directory early || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan || status=1; \

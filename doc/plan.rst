@@ -37,7 +37,11 @@ Clock        Period    Domain             Contents
 
 The clocks are asynchronous. Each has a reset, asserted asynchronously and
 released through a two-stage synchronizer, that clears its own domain only.
-``test_mode`` bypasses both synchronizers. The functional mode ``func`` holds
+The register file and the core side of the register port crossing are the
+exception. They take copies of the two resets that are asserted as well as
+released on a ``clk`` edge, so that no asynchronous clear reaches a flip-flop
+of the other reset, or one that is not reset, through logic within a cycle.
+``test_mode`` bypasses every synchronizer. The functional mode ``func`` holds
 ``test_mode`` and ``scan_en`` at 0. The scan shift mode ``shift`` holds both at
 1 and runs every clock at 25 MHz.
 
@@ -1032,6 +1036,74 @@ cycles. The LLR and tail write data of the combiner (``llr_wr_data[38]`` at
 +0.387 ns and ``tail_wr_data[1]`` at +0.517 ns, 0.297 and 0.361 ns less with
 the fill) stay positive and were not changed. The bench, coverage and mutants
 passed again on the changed RTL.
+
+A third change made the register port and the self-test start hold their
+rules of ``interface.rst``, sections 5.4, 6.1 and 6.2, at any timing of a
+reset. A start refused because the RESET status word waited closed the input
+stream for two cycles. Asynchronous clears reached unreset and other-reset
+flip-flops through ``acc_valid``, ``core_ready`` and the read multiplexer, and
+two flip-flops sampled the port reset level apart, so an access could be torn
+or performed twice. The registers that changed are listed below.
+
+================================ ============= ==============================
+Register                         Unit          Change and reason
+================================ ============= ==============================
+``bist_request``                 sequencer     Set only for a start that can
+                                               be granted, so the input
+                                               stream stays open for one that
+                                               meets a waiting RESET word
+``bist_refuse``                  sequencer     Also set in the cycle after a
+                                               write that meets the RESET
+                                               word, judged at the write
+                                               because the word can leave at
+                                               the end of that cycle
+``port_core_reset`` stages       top           No asynchronous clear, so the
+                                               port reset reaches
+                                               ``request_sync`` and ``xack``
+                                               on a ``clk`` edge
+``register_reset`` stages        top           New. The core reset for the
+                                               register file and
+                                               ``core_ready``, asserted and
+                                               released on a ``clk`` edge
+``core_ready``                   register_port Reset by the ``register_reset``
+                                               copy, so ``acc_valid`` and the
+                                               enable of ``xack`` change only
+                                               on ``clk`` edges
+Settings, ``bist_refused``,      registers     Reset by the same copy, so the
+counters, ``last_status``                      read that loads ``xrdata`` never
+                                               meets their clear
+``status_beat``                  registers     New. The handshake of a status
+                                               word, the counters' enable in
+                                               place of egress's
+                                               ``status_ready``
+``status_copy``                  registers     New, not reset. ``out_tdata``
+                                               in every cycle, read for
+                                               ``LAST_STATUS`` only in the
+                                               cycle after the handshake
+``core_status``                  registers     New, not reset. BUSY, BIST_RUN,
+                                               BIST_DONE and BIST_FAIL in
+                                               every cycle, so that a read
+                                               of STATUS takes flip-flops
+                                               that change only on edges
+``reset_sample`` stages          register_port New, not reset. The port reset
+                                               level, sampled once
+``request_delay``                register_port New, not reset. ``reg_req``
+                                               two cycles late, to meet the
+                                               sampled level
+``reset_seen``, ``req_dropped``  register_port Take the sampled level and the
+                                               delayed request instead of the
+                                               reset itself
+================================ ============= ==============================
+
+The assertion ``table_mirror`` of the estimator is checked in the two cycles
+whose lookups the turn uses, and no longer in the cycle in which the pair
+that it compares is loaded. The stream ports, the latency figures and the
+outline are unchanged. COUNT and LAST_STATUS still change one cycle after the
+status word's handshake, and STATUS shows the core's flags one cycle after
+they change. The bench, coverage and mutants passed again on the changed RTL,
+the bench's self-test run now also writes a start while the RESET word
+waits, and ``make random-start`` runs the bench from random power-up states
+with the design's assertions on.
 
 11. Limitations
 ===============

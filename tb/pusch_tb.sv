@@ -1335,6 +1335,80 @@ module pusch_tb;
     reg_read(STATUS, status);
     if (status[STATUS_BIST_RUN] || !status[STATUS_DONE] || !status[STATUS_PASS])
       fail($sformatf("STATUS %08h after the window", status));
+
+    start_against_reset_word();
+  endtask
+
+  // A start while the RESET word waits is refused and must leave the input
+  // stream open. in_tready is checked in every cycle from its rise to well
+  // after the acknowledge, since a start that is judged later would close it.
+  task automatic start_against_reset_word();
+    logic [31:0] status;
+    longint      rise_cycle;
+    longint      write_ack_cycle;
+    longint      closed_cycles;
+    bit          watching;
+
+    // output held from here on
+    sink_mode = SINK_HOLD;
+    wait_cycles(2);
+    core_reset(3);
+
+    rise_cycle = cycle;
+    while (in_tready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - rise_cycle > 8) begin
+        fail("in_tready did not rise after the core reset with out_tready low");
+        sink_mode = SINK_READY;
+        return;
+      end
+    end
+    rise_cycle = cycle;
+
+    closed_cycles = 0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        if (in_tready !== 1'b1) begin
+          if (closed_cycles == 0)
+            fail($sformatf("in_tready fell %0d cycles after its rise, with the RESET word waiting and a start written",
+                           cycle - rise_cycle));
+          closed_cycles++;
+        end
+        @(posedge clk);
+      end
+      begin
+        wait_cycles(50);
+        if (out_tvalid !== 1'b1 || {out_tlast, out_tdata} !== RESET_STATUS)
+          fail($sformatf("the RESET word is not waiting: out_tvalid %b, out_tdata %08h", out_tvalid, out_tdata));
+        reg_write(CONTROL, 32'h1);
+        write_ack_cycle = access_ack_cycle;
+        while (cycle - write_ack_cycle < 40)
+          @(negedge clk);
+        watching = 1'b0;
+      end
+    join
+    if (closed_cycles > 0)
+      $display("NOTE bist: in_tready low for %0d cycles around a refused start", closed_cycles);
+
+    reg_expect(STATUS, 32'h0000_0010, "STATUS after a start against the RESET word");
+    reg_expect(COUNT, 32'd0, "COUNT with the RESET word waiting");
+    if (out_tvalid !== 1'b1 || {out_tlast, out_tdata} !== RESET_STATUS)
+      fail($sformatf("the RESET word changed after a refused start: out_tvalid %b, out_tdata %08h",
+                     out_tvalid, out_tdata));
+
+    // the RESET word leaves, then a window and a start as usual
+    sink_mode = SINK_READY;
+    drain(2000, "RESET word after a refused start");
+    check_stream_after_resets();
+    reg_write(CONTROL, 32'h1);
+    reg_read(STATUS, status);
+    if (!status[STATUS_BIST_RUN] || status[STATUS_REFUSED])
+      fail($sformatf("STATUS %08h after a start that follows a refused one", status));
+
+    // stop the self-test
+    core_reset(3);
+    drain(2000, "reset after the last start");
   endtask
 
   // One start against a descriptor offered a number of cycles after the request.
@@ -1838,10 +1912,18 @@ module pusch_tb;
 
     // Both resets fall just after time 0, so that asynchronous resets see an
     // edge; the rules on the ports in reset apply once they have acted.
+    // From a random start (+random_start) a reset synchronizer can power up
+    // low and pass on no edge, so test_mode routes the resets round the
+    // synchronizers until 1 ns after they fall, ahead of the first clock edge.
+    test_mode = $test$plusargs("random_start");
     run_clocks();
     #1;
     core_reset_assert();
     port_reset_assert();
+    if (test_mode) begin
+      #1;
+      test_mode = 1'b0;
+    end
     wait_cycles(3);
     reset_acted = 1'b1;
     wait_cycles(5);
