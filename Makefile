@@ -204,12 +204,18 @@ clock-report: $(STAMPS)/cts.done
 random-start:
 	$(PYTHON) scripts/random_start_bench.py --work build/sims/random_start --jobs $(NUM_CORES)
 
+# Timed gate simulation of the register port's resets
+.PHONY: port-reset-sim
+port-reset-sim:
+	$(PYTHON) scripts/port_reset_sim.py --work build/sims/port_reset --jobs $(NUM_CORES)
+
 # Every part runs even after one fails, so that a landing sees all its faults.
 ci:
 	status=0; \
 	$(PYTHON) -m pytest -q model/tests || status=1; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory random-start || status=1; \
+	$(MAKE) --no-print-directory port-reset-sim || status=1; \
 	if $(MAKE) --no-print-directory place; then \
 	    $(MAKE) --no-print-directory early || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan || status=1; \

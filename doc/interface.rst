@@ -311,13 +311,15 @@ performed waits for the release of ``rst_n`` and is then performed once.
 6.2 Register port reset
 -----------------------
 
-While ``rst_reg_n`` is low, ``reg_ack`` is low and ``reg_rdata`` is 0. An access
-in progress is abandoned. It has then been performed once or not at all, and
-the registers, PASS_CAP included, keep their values. An abandoned CONTROL
-write thus leaves PASS_CAP at its old or its new value, and a read after the
-reset shows which. A request that is high in every
-``clk_reg`` cycle of the reset is taken as held through it and not as a new
-one, and the port waits for ``reg_req`` to fall. The host then drops
+While ``rst_reg_n`` is low, ``reg_ack`` is low and ``reg_rdata`` is 0. An
+access in progress is abandoned. It has then been performed once or not at
+all, and the registers, PASS_CAP included, keep their values. An abandoned
+CONTROL write thus leaves PASS_CAP at its old or its new value, and a read
+after the reset shows which. The outputs are cleared asynchronously, flip-flop
+by flip-flop, so from the assertion of ``rst_reg_n`` the host takes neither
+``reg_ack`` nor ``reg_rdata`` for the abandoned access. A request that is high
+in every ``clk_reg`` cycle of the reset is taken as held through it and not as
+a new one, and the port waits for ``reg_req`` to fall. The host then drops
 ``reg_req``, and that request is never acknowledged. Otherwise a request
 raised during the reset or in any cycle after the release is performed once,
 after the port has left reset (two ``clk_reg`` cycles after the release).
