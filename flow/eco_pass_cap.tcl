@@ -232,8 +232,9 @@ proc propagate {seeds mask} {
   return $known
 }
 
-# One net or two, each of either polarity, whose AND is the target. Of the
-# answers, the one whose drivers lie nearest the point is taken.
+# One net, two or three, each of either polarity, whose AND is the target.
+# Of the answers with the fewest nets, the one whose drivers lie nearest the
+# point is taken.
 proc find_product {known target mask point} {
   lassign $point x y
   set names {}
@@ -271,6 +272,38 @@ proc find_product {known target mask point} {
         set cost [expr {[lindex $costs $i] + [lindex $costs $j]}]
         if {$best eq {} || $cost < [lindex $best 0]} {
           set best [list $cost [list [list [lindex $names $i] $pi] [list [lindex $names $j] $pj]]]
+        }
+      }
+    }
+  }
+  if {$best ne {}} {
+    return [lindex $best 1]
+  }
+
+  # Only terms that hold at every row of the target can be part of the AND
+  set literals {}
+  for {set i 0} {$i < $count} {incr i} {
+    foreach polarity {0 1} {
+      set table [expr {[lindex $tables $i] ^ ($polarity * $mask)}]
+      if {($table & $target) == $target && $table != $mask} {
+        lappend literals [list $i $polarity $table]
+      }
+    }
+  }
+  set size [llength $literals]
+  for {set a 0} {$a < $size} {incr a} {
+    lassign [lindex $literals $a] i pi ti
+    for {set b [expr {$a + 1}]} {$b < $size} {incr b} {
+      lassign [lindex $literals $b] j pj tj
+      if {$j == $i} continue
+      set pair [expr {$ti & $tj}]
+      for {set c [expr {$b + 1}]} {$c < $size} {incr c} {
+        lassign [lindex $literals $c] k pk tk
+        if {$k == $i || $k == $j || ($pair & $tk) != $target} continue
+        set cost [expr {[lindex $costs $i] + [lindex $costs $j] + [lindex $costs $k]}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost [list [list [lindex $names $i] $pi] [list [lindex $names $j] $pj] \
+                                     [list [lindex $names $k] $pk]]]
         }
       }
     }
@@ -377,10 +410,13 @@ proc product {terms name} {
     lassign $term net_name polarity
     lappend literals [list [literal_net $net_name] $polarity]
   }
-  if {[llength $literals] == 1} {
-    return [lindex $literals 0]
+  set result [lindex $literals 0]
+  set count  [llength $literals]
+  for {set index 1} {$index < $count} {incr index} {
+    set suffix [expr {$index == $count - 1 ? "" : "_$index"}]
+    set result [and2 $result [lindex $literals $index] $name$suffix]
   }
-  return [and2 {*}$literals $name]
+  return $result
 }
 
 # Y follows when_set where the select literal is true.
@@ -407,7 +443,7 @@ global_route -start_incremental
 # Synthesis left no single net for a write to CONTROL (address 0x01). The
 # address decode and the write strobe are found by their function over the
 # held address and the handshake registers: among the nets computed from
-# acc_addr alone, one or two whose AND is acc_addr == 0x01, and among those
+# acc_addr alone, one to three whose AND is acc_addr == 0x01, and among those
 # computed from the handshake, the write (acc_valid & acc_we, where acc_valid
 # is core_ready & request_sync.q & ~xack). The held address and data are
 # clk_reg registers, read only while the request is synchronized.
@@ -423,7 +459,7 @@ set control_address 1
 set address_terms [find_product [propagate $seeds $address_mask] [expr {1 << $control_address}] \
                        $address_mask [center $read_flop]]
 if {$address_terms eq {}} {
-  utl::error FLW 942 "No net or pair of nets decodes the CONTROL address."
+  utl::error FLW 942 "No net, pair or triple of nets decodes the CONTROL address."
 }
 
 set seeds {}
@@ -436,7 +472,7 @@ set write_table    [expr {1 << 0x7}]
 set write_terms [find_product [propagate $seeds $handshake_mask] $write_table \
                      $handshake_mask [center $read_flop]]
 if {$write_terms eq {}} {
-  utl::error FLW 943 "No net or pair of nets gives the register write."
+  utl::error FLW 943 "No net, pair or triple of nets gives the register write."
 }
 puts "ECO: CONTROL address from $address_terms, write from $write_terms"
 
