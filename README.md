@@ -165,7 +165,7 @@ run of those up to 42fc7aa; the last two have had no whole run.
 | `eco/` | The pass-cap change as a patch, and its make targets |
 | `rtl/` | SystemVerilog, one module a file; `rtl/gen/` holds the table generators |
 | `model/` | Bit-exact Python reference model, cycle model, case generator and their tests |
-| `tb/` | Self-checking top-level bench, twelve runs |
+| `tb/` | Self-checking top-level bench, twelve runs; the timed gate bench of the register port's resets and its cell models |
 | `tests/cases/` | Bench cases written by `model/gen_cases.py`, and the floorplan check's bad input |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | Tcl library and settings that drive the installed ORFS flow |
@@ -182,10 +182,12 @@ and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, sign-off lock to mutants, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
+| `make ci` | Model tests, sign-off lock to mutants, the bench from random power-up states, the timed simulation of the register port's resets, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
 | `make place`, `make cts`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
 | `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), and after it signed off with its own checks (`eco-sign`); then the hand-off views |
 | `make scan-sim`, `make reset-sim`, `make clock-report` | One own check at a time |
+| `make random-start` | The bench's early and workload runs from eight random power-up states each, with the design's assertions on (`scripts/random_start_bench.py`) |
+| `make port-reset-sim` | Timed gate simulation of the register port, its register file and the reset synchronizers, with each reset landing at 48 points of a clock cycle (`scripts/port_reset_sim.py`) |
 | `make views` | Hand-off views of the ECO database into `build/views` (GDS, netlists, LEF, Liberty and SPEF at each corner, SDC, reports), after `make signoff` |
 | `python3 model/gen_cases.py` | Writes the bench cases |
 | `python3 model/cycles.py --check` | Cycle model and latency margin |
