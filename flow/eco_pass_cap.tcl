@@ -234,15 +234,17 @@ proc propagate {seeds mask} {
 
 # One net, two or three, each of either polarity, whose AND is the target.
 # Of the answers with the fewest nets, the one whose drivers lie nearest the
-# point is taken.
+# point is taken. A net at the fanout limit takes no further load, and a
+# buffered copy of it, which propagate also finds, stands in for it.
 proc find_product {known target mask point} {
   lassign $point x y
   set names {}
   set tables {}
   set costs {}
   dict for {name table} $known {
-    set source [driver [[ord::get_db_block] findNet $name]]
-    if {$source eq "NULL"} continue
+    set net [[ord::get_db_block] findNet $name]
+    set source [driver $net]
+    if {$source eq "NULL" || [load_count $net] >= 8} continue
     lassign [center [$source getInst]] cx cy
     lappend names  $name
     lappend tables $table
