@@ -540,6 +540,15 @@ foreach end $exit_ends {
     utl::error FLW 946 "crc_ok reaches $end both through the READ exit and otherwise."
   }
 }
+
+# The cap must not reach crc_ok's own next value, which the status word
+# reports. On run R8's netlist one inverter of crc_ok fed both.
+set crc_end "[plain [$crc_flop getName]]/D"
+foreach load $exit_loads {
+  if {[lsearch -exact [endpoints $load] $crc_end] >= 0} {
+    utl::error FLW 949 "The READ exit load [plain [[$load getInst] getName]] also reaches $crc_end."
+  }
+}
 if {$exit_loads eq {}} {
   utl::error FLW 947 "No load of crc_ok reaches the state register."
 }
