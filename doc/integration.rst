@@ -150,45 +150,40 @@ frozen design). The block's other open items stay inside it: the register
 skew and the lead of three SRAM macros over their wrapper registers at each
 corner (section 4.2).
 
-1.5 Run R7 on the main branch
+1.5 Run R8 on the main branch
 -----------------------------
 
-Run R7 (``runs/r7.rst``) is the first whole run of the main branch after
-release 1.1, and it is not a release. It keeps the outline, pins, taps and
-grid of release 1.1, and builds the clock tree as an H-tree from the clock
-pin to 32 taps. The figures that the chip sees are given below for the
-pass-cap ECO database, from which its views were written, with the frozen
-design's where they differ.
+Run R8 (``runs/r8.rst``) is the latest run of the main branch, and it is not
+a release. It keeps the outline, pins, taps and grid of release 1.1, builds
+the clock tree as an H-tree from the clock pin to 32 taps, and holds the
+reset and arbitration change of ``plan.rst``, section 10.6. The figures that
+the chip sees are given below for the frozen design.
 
 =========================== ============================================== =============================
-Item                        Figure (run R7)                                Against release 1.1 (R6)
+Item                        Figure (run R8)                                Against release 1.1 (R6)
 =========================== ============================================== =============================
-Setup, slow corner          +0.049 ns without the fill, +0.032 ns with it  +0.054 ns, -0.102 ns with
+Setup, slow corner          +0.241 ns without the fill, +0.216 ns with it  +0.054 ns, -0.102 ns with
                             (fill taken as grounded)                       the fill
-Hold, fast corner           +0.073 ns without the fill, +0.077 ns with it  +0.095 ns, +0.085 ns
-Register arrivals of        1.997 to 2.478 ns (slow), 0.936 to 1.171 ns    up to 2.638 ns (slow) and
+Hold, fast corner           +0.093 ns without the fill, +0.100 ns with it  +0.095 ns, +0.085 ns
+Register arrivals of        2.012 to 2.467 ns (slow), 0.942 to 1.183 ns    up to 2.638 ns (slow) and
 ``clk``                     (fast), from the clock pin, without derate     1.165 ns (fast)
-Register arrivals of        0.470 to 0.484 ns (slow), 0.199 to 0.214 ns    --
+Register arrivals of        0.458 to 0.484 ns (slow), 0.192 to 0.220 ns    --
 ``clk_reg``                 (fast)
-Timing models, ``clk``      min 0.604, max 2.389 ns (slow); 0.400, 1.590   0.623, 2.358 ns (slow,
-clock tree path (rise)      ns (typical); 0.284, 1.133 ns (fast)           models of R5)
-Timing models, ``clk_reg``  min 0.368, max 0.381 ns (slow); 0.237, 0.250   0.459, 0.490 ns (slow,
-clock tree path (rise)      ns (typical); 0.165, 0.179 ns (fast)           models of R5)
-DRC                         TM2.c, and M4Fil.b at one place of the fill    TM2.c
-                            (fixed on the main branch since)
-Power                       97.6 mW in the decoder-aided sweep, 91.6 mW    99.2 and 92.8 mW
-                            over the whole pass (frozen design)
-IR drop                     VDD 0.957%, VSS 0.856% (frozen design)         0.975% and 0.881%
+Timing models               not written for R8 (R7's are the latest)       written from R6's ECO database
+DRC                         TM2.c                                          TM2.c
+Power                       98.4 mW in the decoder-aided sweep, 93.1 mW    99.2 and 92.8 mW
+                            over the whole pass
+IR drop                     VDD 0.988%, VSS 0.879%                         0.975% and 0.881%
+Pass-cap ECO                built on R8's database and faulty: CRC_OK set  applied and signed off (R6,
+                            in a capped window, one pin at fanout 9        R7)
 =========================== ============================================== =============================
 
-The chip's clock tree balances the block by the models' clock tree paths,
-as section 4.3 describes: it delivers ``clk`` to the block's pin early by
-up to 2.389 ns at the slow corner and 1.133 ns at the fast corner, and
-``clk_reg`` by 0.381 and 0.179 ns. The models are written without the clock
-pin's driving cell, and their minimum on ``clk`` is the arrival at an SRAM
-clock pin, which the macro branches of the tree bring ahead of the
-registers. Section 4 and the rest of these notes still give release 1.1's
-figures.
+The hand-off views are written from the pass-cap ECO database, and R8's is
+faulty (``runs/r8.rst``, section 8), so R8 wrote no views. The chip's clock
+tree balances the block by the models' clock tree paths, as section 4.3
+describes, and R8's register arrivals above are within 0.02 ns of R7's, on
+which R7's models were written. Section 4 and the rest of these notes still
+give release 1.1's figures.
 
 2. Placement
 ============

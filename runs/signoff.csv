@@ -5,19 +5,19 @@ pusch,bench_da_sweep_end_ns,125964
 pusch,bench_da_sweep_start_ns,118575
 pusch,bench_pass_cycles,14309
 pusch,bench_status_latency_cycles,40078
-pusch,cell_area_um2,1.3813e+06
+pusch,cell_area_um2,1.38619e+06
 pusch,core_area_um2,4.41241e+06
 pusch,die_area_um2,4.5488e+06
-pusch,excepted_endpoints,2610
+pusch,excepted_endpoints,2626
 pusch,exceptions,14
-pusch,hold_slack_ns,0.075292
+pusch,hold_slack_ns,0.092597
 pusch,max_delays_ns,48.138
 pusch,period_ns,8.138
-pusch,power_mw,97.5665
-pusch,setup_slack_ns,0.048522
-pusch,synth_cells,130006
-pusch,timed_endpoints,44704
-pusch,wire_length_um,4.78592e+06
+pusch,power_mw,98.4464
+pusch,setup_slack_ns,0.240989
+pusch,synth_cells,130071
+pusch,timed_endpoints,44958
+pusch,wire_length_um,4.80206e+06
 pusch_eco,bench_capped_status_latency_cycles,12004
 pusch_eco,bench_da_pass_end_ns,235021
 pusch_eco,bench_da_pass_start_ns,118575

@@ -8,9 +8,9 @@ decoder. When the CRC fails it re-encodes the decoded block and estimates
 again from it, for up to three passes. It holds twelve SRAM macros and two
 element lanes.
 
-![Placed cells by unit (run R7)](runs/pusch_units.png)
+![Placed cells by unit (run R8)](runs/pusch_units.png)
 
-The picture shows run R7's layout with the standard cells coloured by unit
+The picture shows run R8's layout with the standard cells coloured by unit
 and the macros labelled (`scripts/unit_picture.py`): the sample and
 reference memories along the north edge, sample and LLR memories along the
 south edge, and the decoder's four memories as an island in the east half.
@@ -22,106 +22,102 @@ fill.
 ## Status
 
 The latest release is 1.1, commit 5add90f, built by run R6
-(`runs/r6.rst`). The main branch has moved on since. Its latest whole run
-is R7 (`runs/r7.rst`): a fresh clone of commit 42fc7aa, with an empty
-`build/` and no lock to compare, ran `make signoff NUM_CORES=14` once,
-without a restart, in 3 h 21 min (largest process 14.3 GB). That command
-builds the frozen design to GDS, signs it off, applies the pass-cap ECO to
-its final database and signs that off with its own configuration
-(`signoff/pusch_eco.toml`), runs the project's own checks on both, and
-writes the hand-off views from the ECO database. In R7 the ECO's sign-off
-was stopped by the out-of-memory killer, because a DRC run of the fixed fill
-shared the machine, and it was run again alone (`runs/r7.rst`, section 8).
+(`runs/r6.rst`). The main branch has moved on since. Its latest run is R8
+(`runs/r8.rst`), the layout of the RTL change that makes the register
+port and the self-test start keep their rules at any timing of a reset
+(plan 10.6, third change). A fresh clone of commit 6989629, with an empty
+`build/` and no lock to compare, built every stage to the filled GDS
+(`make fill NUM_CORES=12`, 2 h 26 min), and `make signoff NUM_CORES=14` at
+9e725bb, which changes no input of a stage, signed it off and ran the
+project's own checks on it. The pass-cap ECO script stopped on R8's netlist
+(FLW-0942). It was fixed (76fc673), the ECO was built again by hand within
+that `make signoff`, and the ECO's sign-off with its own configuration
+(`signoff/pusch_eco.toml`) then found the ECO database faulty and was
+stopped (`runs/r8.rst`, section 8). R8 is therefore not a release.
 
-R7 is not a release. Its fill broke the Metal4 fill spacing at one place,
-one clock buffer stood outside the spare cells' reach, and the clock tree
-misses its skew. The first two are fixed on the main branch since
-(986c711, 9d7a3a6) and have not yet been through a whole run, so release
-1.2 waits for the next one.
-
-**The block is not signed off.** The ECO database's sign-off ends in
-SIGNOFF OPEN with 28 checks passed and `drc` open on TM2.c alone. The
-frozen design's ends in SIGNOFF OPEN with 27 passed and `drc` open on TM2.c
-and on the two M4Fil.b markers of its fill. Setup and hold are met in both
-modes at every corner, without the metal fill in sign-off and with it in
-`scripts/fill_timing.py`. Slew, capacitance and fanout, the netlist against
-the RTL, LVS, routing, antennas, IR drop, clock slew, the bench and the
-gate simulations pass. What is left:
+**The block is not signed off.** The frozen design's sign-off ends in
+SIGNOFF OPEN with 27 checks passed and `drc` open on TM2.c alone. Setup
+and hold are met in both modes at every corner, without the metal fill in
+sign-off and with it in `scripts/fill_timing.py`. Slew, capacitance and
+fanout, the netlist against the RTL, LVS, routing, antennas, IR drop, clock
+slew, the bench and the gate simulations pass. **R8's pass-cap ECO database
+is not usable**: its final netlist reports CRC_OK = 1 in a capped window's
+status word, and one of its pins drives 9 loads against 8. Both causes lie in the
+ECO script and are found (`runs/r8.rst`, section 8). The script now leaves
+out the net of the second, and stops on the first instead of building a
+wrong database, but it has not been built again, so R8 wrote no hand-off
+views. The last ECO database that signed off with only TM2.c open is R7's
+(`runs/r7.rst`). What is left:
 
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
   Its rows in `signoff/pending` are the only ones under `drc`, and they
   name that rule alone.
-- M4Fil.b, two markers of the Metal4 fill spacing in R7's GDS, where two
-  fill rectangles of one site stand 0.41 um apart. It stood under the
-  pending row of TM2.c, which then named every DRC item. The fill now keeps
-  its boxes apart and stops on any pair that is not (986c711). Sign-off's
-  DRC of R7's layout with the fixed fill, stopped before its last deck
-  ended, found TM2.c alone in the nine decks that ended, M4Fil.b's among
-  them.
-- Spare reach: a clock buffer of tap 1 stands 161 um from its nearest
-  spare group, against 150 um (`scripts/check_floorplan.py`). The spare
-  groups now cover the whole core (9d7a3a6); CI's placement of that commit
-  gives 102
-  groups, 924 cells (1.15%), and a farthest cell of 133 um.
+- The pass-cap ECO on R8's netlist: the loads of `crc_ok` at the READ exit
+  include an inverter that also feeds `crc_ok`'s own next value, so the cap
+  set CRC_OK; the script now stops there (FLW-0949) and must find a point
+  where the cap reaches the state decision alone. Its address decode took a
+  net already at the fanout limit; the search now leaves such nets out.
 - The clock report (fourth attempt, a tree balanced by design): register
-  skew 0.481 ns (slow) and 0.235 ns (fast) against 0.35 and 0.20 ns, and
-  insertion delay 2.469 ns (2.478 ns on the ECO database) against 2.20 ns
-  at the slow corner. The trunk's
-  east half reaches its taps up to 0.27 ns after the west half, because its
-  branches route around the decoder's macros (plan 10.4.5).
+  skew 0.455 ns (slow) and 0.240 ns (fast) against 0.35 and 0.20 ns, and
+  insertion delay 2.467 ns against 2.20 ns at the slow corner (frozen
+  design). The trunk's east half reaches its taps up to 0.27 ns after the
+  west half, because its branches route around the decoder's macros (R7's
+  reading, plan 10.4.5).
 - Timing with the metal fill: sign-off's extraction leaves out fill held
   in the database, so it cannot time the GDS as drawn (a 'tool:' row), and
-  `scripts/fill_timing.py` stands in. On R7 it passes.
+  `scripts/fill_timing.py` stands in. On R8 it passes.
 
-The RTL was frozen at commit 7316bdc. Two changes followed, each with a
-report's reason (plan 10.6): 399 registers that hold a constant or are
-never read were removed, and, after release 1.1, the output stream got a
-register slice and the estimator's sweep a registered reference, with R6's
-timing with the fill as reason. The core is 2,970.24 x 1,485.54 um
-(4.412 mm2) and the die 3,000.96 x 1,515.78 um (4.549 mm2), the outline
-that 52% utilization gave, taken from `PUSCH_CORE_SIZE` in
-`flow/floorplan.mk`.
+The RTL was frozen at commit 7316bdc. Three changes followed, each with a
+report's or a test's reason (plan 10.6): 399 registers that hold a
+constant or are never read were removed; after release 1.1 the output
+stream got a register slice and the estimator's sweep a registered
+reference, with R6's timing with the fill as reason; and the register port,
+the register file and the self-test start got the reset and arbitration
+change that R8 lays out. The core is 2,970.24 x 1,485.54 um (4.412 mm2) and
+the die 3,000.96 x 1,515.78 um (4.549 mm2), the outline that 52%
+utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
 
 The pass cap (CONTROL bit 1) is specified in plan 8.3 and interface 5.2 to
 6.3, reviewed in `doc/design_review.rst` section 5, and written as a patch
 in `eco/`. The metal-only ECO (`flow/eco_pass_cap.tcl`) took ten spare cells
-and rerouted the 24 nets it touched on R7's database. Chip integration is
-described in `doc/integration.rst`, whose section 1.5 gives R7's figures.
+on R7's database and eleven on R8's, where the result is faulty. Chip
+integration is described in `doc/integration.rst`, whose section 1.5 gives
+R8's figures.
 
-The following table compares the targets with the ECO database of run R7.
-Where the frozen design differs, its figure is given too. Sign-off times
-the database, which holds no metal fill, so the timing of R7's GDS with its
-fill comes from `scripts/fill_timing.py`, run in `make signoff` on both
-databases with the fill taken as grounded (an upper bound). Release 1.1's
-figures (R6) are in `runs/r6.rst`.
+The following table compares the targets with the frozen design of run R8,
+since R8's ECO database is faulty. The ECO's own goal is given from the
+patched RTL's bench. Sign-off times the database, which holds no metal
+fill, so the timing of R8's GDS with its fill comes from
+`scripts/fill_timing.py`, with the fill taken as grounded (an upper bound).
+Release 1.1's figures (R6) are in `runs/r6.rst`.
 
-| Target | Limit | Measured (run R7) | Check |
+| Target | Limit | Measured (run R8, frozen design) | Check |
 |---|---|---|---|
-| Core clock, setup | 8.138 ns, slack at least 0 | +0.049 ns at the slow corner (frozen the same), without the metal fill | `slack` |
-| Setup with the metal fill | slack at least 0 | +0.032 ns at the slow corner (frozen +0.032 ns), fill taken as grounded | `scripts/fill_timing.py` |
-| Hold | slack at least 0 | +0.073 ns at the fast corner (frozen +0.075 ns) without the fill; +0.077 ns with it (frozen +0.079 ns) | `slack`, `scripts/fill_timing.py` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes; worst slew 0.540 ns against 0.595 ns at a macro input (slow, frozen) | `electrical` |
-| Clock slew | 150 ps | 46.3 ps (typical, frozen) | `clocks` |
+| Core clock, setup | 8.138 ns, slack at least 0 | +0.241 ns at the slow corner, without the metal fill | `slack` |
+| Setup with the metal fill | slack at least 0 | +0.216 ns at the slow corner, fill taken as grounded | `scripts/fill_timing.py` |
+| Hold | slack at least 0 | +0.093 ns at the fast corner without the fill, +0.100 ns with it | `slack`, `scripts/fill_timing.py` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes; worst slew 0.524 ns against 0.595 ns at a macro input (slow) | `electrical` |
+| Clock slew | 150 ps | 41.4 ps (typical) | `clocks` |
 | Status word latency | 48,000 cycles | 40,078 cycles (workload, three passes) | `bench` |
-| Capped status latency | 12,500 cycles | 12,004 cycles | `bench`, goal |
+| Capped status latency | 12,500 cycles | 12,004 cycles on the patched RTL's bench; R8's ECO netlist fails the capped run | `bench`, `gatesim`, goal |
 | Decoder-aided pass | about 15,000 cycles | 14,309 cycles | `bench` |
 | Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists, BIST of all twelve macros included | `bench`, `gatesim` |
-| Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 90.0% | `coverage`, `mutants` |
-| Equivalence, netlist against RTL | equal | pass against the patched RTL | `equiv`, `rtl` |
-| Frozen layers and placement | unchanged but for spares | pass, 8 of 8 | `frozen` |
-| Routing, LVS, grid | clean | pass, 0 of 83,944 nets open | `routing`, `lvs`, `grid` |
+| Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 85.0% | `coverage`, `mutants` |
+| Equivalence, netlist against RTL | equal | pass | `equiv`, `rtl` |
+| Frozen layers and placement | unchanged but for spares | pass, 8 of 8, on R8's ECO database | `frozen` |
+| Routing, LVS, grid | clean | pass, 0 of 83,471 nets open | `routing`, `lvs`, `grid` |
 | Antenna | ratio at most 200 | pass | `antenna` |
-| DRC | clean | TM2.c only (TopMetal2 is the chip's); frozen design also M4Fil.b, two markers of its fill, fixed since | `drc` |
-| Static IR drop | 1.6% at the measured power | VDD 0.957%, VSS 0.856% (frozen) | `ir` |
-| Power | reported | 97.6 mW in the decoder-aided sweep, 91.6 mW over the whole pass | `power` |
-| Current density | 56% of the DC limit at the measured power | Metal5 38.1%, Metal1 rails 26.9% | `scripts/current_density.py` |
-| Clock tree | skew 0.35 ns, insertion 2.20 ns, macro lead 0.80 ns (slow) | **skew 0.481 ns, insertion 2.478 ns** (frozen 2.469 ns), every lead met (at least 1.007 ns); fast: **skew 0.235 ns** against 0.20 ns, insertion 1.171 ns (frozen 1.167 ns), leads at least 0.414 ns against 0.35 ns | `scripts/clock_report.py` |
-| Scan | full, 8 chains | 8 chains shift clean (10,048 flops) | `scripts/scan_shift_sim.py` |
+| DRC | clean | TM2.c only (TopMetal2 is the chip's) | `drc` |
+| Static IR drop | 1.6% at the measured power | VDD 0.988%, VSS 0.879% | `ir` |
+| Power | reported | 98.4 mW in the decoder-aided sweep, 93.1 mW over the whole pass | `power` |
+| Current density | 56% of the DC limit at the measured power | Metal5 37.4%, Metal1 rails 35.2% | `scripts/current_density.py` |
+| Clock tree | skew 0.35 ns, insertion 2.20 ns, macro lead 0.80 ns (slow) | **skew 0.455 ns, insertion 2.467 ns**, every lead met (at least 1.111 ns); fast: **skew 0.240 ns** against 0.20 ns, insertion 1.183 ns, leads at least 0.468 ns against 0.35 ns | `scripts/clock_report.py` |
+| Scan | full, 8 chains | 8 chains shift clean (10,114 flops) | `scripts/scan_shift_sim.py` |
 | Reset | no control output unknown | pass | `scripts/reset_sim.py` |
 | Outline | about 2:1 at 52% | core 2,970.24 x 1,485.54 um (2.00:1), die 3,000.96 x 1,515.78 um | `scripts/check_floorplan.py` |
-| Spares | about 1%, 150 um | 879 cells (1.04%), **farthest cell 161 um** (frozen) | same |
-| Size | about 62,000 logic cells at L = 2 (ceiling 64,000) | 61,878 logic cells | `size` |
+| Spares | about 1%, 150 um | 924 cells (1.09%), farthest cell 133 um | same |
+| Size | about 62,000 logic cells at L = 2 (ceiling 64,000) | 61,915 logic cells | `size` |
 
 The constraints set no slew limit on clock paths, so no clock-pin slew
 script runs. The design has one level, which sign-off times flat, so no flat
@@ -130,8 +126,10 @@ timing script is needed. The design is about twice the first planned size of
 
 ### Since release 1.1
 
-The following changes have landed since release 1.1. R7 is the first whole
-run of those up to 42fc7aa; the last two have had no whole run.
+The following changes have landed since release 1.1. R7 was the first
+whole run of those up to 42fc7aa, and R8 is the run of those up to 9e725bb,
+with the ECO script's fix of 76fc673; the two later ECO script changes
+(28ab3ba, 00900a3) have had no ECO build.
 
 - Timing with the metal fill (`scripts/fill_timing.py`, plan 10.5.2) runs
   in `make signoff` on both designs. It times every endpoint in both modes
@@ -155,7 +153,26 @@ run of those up to 42fc7aa; the last two have had no whole run.
   which failed in a checkout without a lock.
 - After R7: the fill keeps each pass's boxes apart by the fill space and
   stops on any pair closer than that (986c711), and the spare groups cover
-  every free part of the core (9d7a3a6).
+  every free part of the core (9d7a3a6). On R8 the fill has no M4Fil.b
+  marker and the farthest cell stands 133 um from a spare group.
+- The register file and the `clk` side of the register port take both
+  resets on a `clk` edge, core values reach the register file only through
+  flip-flops, the port reset's level is sampled once, and a start refused
+  against a waiting RESET word leaves the input stream open (plan 10.6,
+  interface 6). The bench's self-test run tests the refused start, `make
+  random-start` runs the bench from random power-up states with the
+  assertions on, and `make port-reset-sim` lands each reset at 48 points of
+  a clock cycle in a timed gate simulation of the port; each of these
+  failed on the RTL before the change and passes on it (`runs/r8.rst`,
+  section 9).
+- The pass-cap ECO finds its address decode and write among products of up
+  to three nets, below the fanout limit (76fc673, 28ab3ba), and stops when
+  the load of `crc_ok` that it would take for the READ exit also reaches
+  `crc_ok`'s own next value (00900a3).
+- The interface specification states nine bounds and rules that it had
+  left open, among them the access time (at most 12 `clk_reg` cycles), the
+  self-test length (28,285 `clk` cycles) and what a host does with a
+  request held through a port reset.
 
 ## Layout of the repository
 
