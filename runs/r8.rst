@@ -90,8 +90,9 @@ Its log reads as follows.
 4. Sign-off of the frozen design
 ================================
 
-``signoff run signoff/pusch.toml --record`` gave SIGNOFF OPEN with 27
-checks passed and ``drc`` open on TM2.c alone. The figures are compared
+``signoff run signoff/pusch.toml --record`` (7 threads, beside the ECO
+build; the sign-off and the own checks ran from 17:41 to 19:07 UTC) gave
+SIGNOFF OPEN with 27 checks passed and ``drc`` open on TM2.c alone. The figures are compared
 with R7 below.
 
 =================================== ========================== ==========================
