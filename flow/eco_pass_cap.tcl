@@ -542,18 +542,43 @@ foreach end $exit_ends {
 }
 
 # The cap must not reach crc_ok's own next value, which the status word
-# reports. On run R8's netlist one inverter of crc_ok fed both.
+# reports. On run R8's netlist one inverter of crc_ok fed both, through
+# separate loads. Such an inverter keeps crc_ok, and its loads that reach the
+# state alone take the complement of the OR instead (exit_inverted).
 set crc_end "[plain [$crc_flop getName]]/D"
+set direct_loads  {}
+set exit_inverted {}
 foreach load $exit_loads {
-  if {[lsearch -exact [endpoints $load] $crc_end] >= 0} {
-    utl::error FLW 949 "The READ exit load [plain [[$load getInst] getName]] also reaches $crc_end."
+  if {[lsearch -exact [endpoints $load] $crc_end] < 0} {
+    lappend direct_loads $load
+    continue
+  }
+  set inst [$load getInst]
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    utl::error FLW 949 "The READ exit load [plain [$inst getName]] also reaches $crc_end."
+  }
+  foreach sub [[pin_net $inst Y] getITerms] {
+    if {![$sub isInputSignal]} continue
+    set ends [endpoints $sub]
+    set to_state [expr {[lsearch -glob $ends {sequencer.state?*}] >= 0}]
+    set to_crc   [expr {[lsearch -exact $ends $crc_end] >= 0}]
+    if {$to_state && $to_crc} {
+      utl::error FLW 949 "The READ exit load [plain [[$sub getInst] getName]] behind [plain [$inst getName]] also reaches $crc_end."
+    }
+    if {$to_state} {
+      lappend exit_inverted $sub
+    }
   }
 }
-if {$exit_loads eq {}} {
+set exit_loads $direct_loads
+if {$exit_loads eq {} && $exit_inverted eq {}} {
   utl::error FLW 947 "No load of crc_ok reaches the state register."
 }
 foreach load $exit_loads {
   puts "ECO: READ exit load [plain [[$load getInst] getName]]/[[$load getMTerm] getName]"
+}
+foreach load $exit_inverted {
+  puts "ECO: READ exit load [plain [[$load getInst] getName]]/[[$load getMTerm] getName], of the complement"
 }
 
 # ------------------------------------------------------------------------------
@@ -588,12 +613,14 @@ set control_write [and2 $address $write control_write]
 set read_mux [take mux2 [centroid [list $load_mux [[driver $read_net] getInst]]]]
 
 set exit_cells {}
-foreach load $exit_loads {
+foreach load [concat $exit_loads $exit_inverted] {
   lappend exit_cells [$load getInst]
 }
 set exit_point [centroid [concat $exit_cells [list $crc_flop]]]
 set or_gate [take nor2 $exit_point]
-set or_inv  [take inv [center $or_gate]]
+if {$exit_loads ne {}} {
+  set or_inv [take inv [center $or_gate]]
+}
 
 set shadow     [take flop [center $or_gate]]
 set shadow_mux [take mux2 [center $shadow]]
@@ -639,11 +666,16 @@ connect [$or_gate findITerm A] $crc_copy
 connect [$or_gate findITerm B] $shadow_net
 set exit_n [new_net crc_ok_or_cap_n]
 connect [$or_gate findITerm Y] $exit_n
-connect [$or_inv findITerm A] $exit_n
-set exit_net [new_net crc_ok_or_cap]
-connect [$or_inv findITerm Y] $exit_net
-foreach load $exit_loads {
-  connect $load $exit_net
+foreach load $exit_inverted {
+  connect $load $exit_n
+}
+if {$exit_loads ne {}} {
+  connect [$or_inv findITerm A] $exit_n
+  set exit_net [new_net crc_ok_or_cap]
+  connect [$or_inv findITerm Y] $exit_net
+  foreach load $exit_loads {
+    connect $load $exit_net
+  }
 }
 
 # Gates are kept from repair as before, now with their new connections.
