@@ -248,10 +248,9 @@ netlist: sequencer.crc_ok".
   state register. On R8's netlist that load is one inverter, ``_220460_``,
   which also feeds ``crc_ok``'s own D, so the cap set ``crc_ok`` itself. The
   script's check compared the exit loads' endpoints only with those of the
-  other loads of ``crc_ok``. It now stops with FLW-0949 when an exit load
-  reaches ``crc_ok``'s D (00900a3), and on R8's frozen database it stops
-  there. It does not yet find a point where the cap reaches the state
-  decision alone.
+  other loads of ``crc_ok``. It then stopped with FLW-0949 when an exit load
+  reaches ``crc_ok``'s D (00900a3), and on R8's frozen database it stopped
+  there; the change below takes it one cell further.
 - ``electrical``, 13 of 19: ``_110729_`` already drove 8 loads, so its
   driver ``_132200_`` drives 9 against the limit of 8, in both modes at
   every corner. The search now leaves out every net at the fanout limit
@@ -259,8 +258,24 @@ netlist: sequencer.crc_ok".
   complement of ``acc_addr[1]`` and ``_079786_``, with 7, 4 and 2 loads
   before the change, as read by the script's own search.
 
-The ECO of R8 is therefore not usable, and it has not been built again
-with either fix. Both misses stand in ``signoff/pending`` with these
+A third change (18ed471) then follows the first cause one cell further.
+On R8's frozen database the inverter ``_220460_`` drives two loads:
+``_177373_/B``, which reaches only ``crc_ok``'s D, and ``_220466_/A1``,
+which reaches the state and the registers that follow it (25 endpoints) and
+not ``crc_ok``'s D. The inverter now keeps ``crc_ok``, and ``_220466_/A1``
+takes NOR(``crc_ok``, cap), the complement of the OR, from the spare NOR2
+that the change already takes. Built again by hand from 19:52 UTC at 6
+threads, the script reported:
+
+.. code-block:: text
+
+   ECO: CONTROL address from {{acc_addr\[0\]} 0} {{acc_addr\[1\]} 1} {_079786_ 0}, write from {_079764_ 0}
+   ECO: READ exit load _220466_/A1, of the complement
+
+That build was still routing when the work landed, so neither its gate
+simulation nor its equivalence has been run. The ECO of R8 is therefore not
+usable as built, and has not yet been built to the end with these
+changes. Both misses stand in ``signoff/pending`` with these
 reasons. ``runs/signoff.csv`` holds R8's figures for the frozen design and
 still R7's for the ECO database, whose R8 sign-off recorded nothing.
 
@@ -374,7 +389,7 @@ group. The clock report misses its skew as on R7.
 
 R8's pass-cap ECO is faulty, for two causes in its script that the new
 netlist exposed: a READ exit load shared with ``crc_ok``'s own next value,
-and a decode net at the fanout limit. The second is fixed and the script
-now stops on the first, and neither fix has been through an ECO build. The ECO must find a point where the cap
+and a decode net at the fanout limit. The script now avoids both (28ab3ba,
+18ed471), and neither change has been through a whole ECO build. The ECO must find a point where the cap
 reaches the state decision alone, and then be built, signed off and its
 views written, before R8's layout can carry the pass cap.

@@ -43,21 +43,22 @@ fanout, the netlist against the RTL, LVS, routing, antennas, IR drop, clock
 slew, the bench and the gate simulations pass. **R8's pass-cap ECO database
 is not usable**: its final netlist reports CRC_OK = 1 in a capped window's
 status word, and one of its pins drives 9 loads against 8. Both causes lie in the
-ECO script and are found (`runs/r8.rst`, section 8). The script now leaves
-out the net of the second, and stops on the first instead of building a
-wrong database, but it has not been built again, so R8 wrote no hand-off
-views. The last ECO database that signed off with only TM2.c open is R7's
+ECO script and are found (`runs/r8.rst`, section 8). The script now avoids
+both, but the ECO has not been built to the end again, so R8 wrote no
+hand-off views. The last ECO database that signed off with only TM2.c open is R7's
 (`runs/r7.rst`). What is left:
 
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
   Its rows in `signoff/pending` are the only ones under `drc`, and they
   name that rule alone.
-- The pass-cap ECO on R8's netlist: the loads of `crc_ok` at the READ exit
-  include an inverter that also feeds `crc_ok`'s own next value, so the cap
-  set CRC_OK; the script now stops there (FLW-0949) and must find a point
-  where the cap reaches the state decision alone. Its address decode took a
-  net already at the fanout limit; the search now leaves such nets out.
+- The pass-cap ECO on R8's netlist: the load of `crc_ok` at the READ exit
+  was an inverter that also feeds `crc_ok`'s own next value, so the cap set
+  CRC_OK, and its address decode took a net already at the fanout limit.
+  The script now takes the cap in behind that inverter, on the load that
+  reaches the state alone, and leaves nets at the limit out (18ed471,
+  28ab3ba). The ECO has not yet been built to the end and signed off with
+  these changes.
 - The clock report (fourth attempt, a tree balanced by design): register
   skew 0.455 ns (slow) and 0.240 ns (fast) against 0.35 and 0.20 ns, and
   insertion delay 2.467 ns against 2.20 ns at the slow corner (frozen
@@ -128,8 +129,8 @@ timing script is needed. The design is about twice the first planned size of
 
 The following changes have landed since release 1.1. R7 was the first
 whole run of those up to 42fc7aa, and R8 is the run of those up to 9e725bb,
-with the ECO script's fix of 76fc673; the two later ECO script changes
-(28ab3ba, 00900a3) have had no ECO build.
+with the ECO script's fix of 76fc673; the three later ECO script changes
+(28ab3ba, 00900a3, 18ed471) have had no whole ECO build.
 
 - Timing with the metal fill (`scripts/fill_timing.py`, plan 10.5.2) runs
   in `make signoff` on both designs. It times every endpoint in both modes
@@ -168,7 +169,9 @@ with the ECO script's fix of 76fc673; the two later ECO script changes
 - The pass-cap ECO finds its address decode and write among products of up
   to three nets, below the fanout limit (76fc673, 28ab3ba), and stops when
   the load of `crc_ok` that it would take for the READ exit also reaches
-  `crc_ok`'s own next value (00900a3).
+  `crc_ok`'s own next value (00900a3), unless that load is an inverter
+  whose own loads split into the two paths, which then take the cap apart
+  (18ed471).
 - The interface specification states nine bounds and rules that it had
   left open, among them the access time (at most 12 `clk_reg` cycles), the
   self-test length (28,285 `clk` cycles) and what a host does with a
