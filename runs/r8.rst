@@ -275,7 +275,7 @@ threads, the script reported:
 That build was still routing when the work landed, so neither its gate
 simulation nor its equivalence has been run. The ECO of R8 is therefore not
 usable as built, and has not yet been built to the end with these
-changes. Both misses stand in ``signoff/pending`` with these
+changes. The three misses stand in ``signoff/pending`` with these
 reasons. ``runs/signoff.csv`` holds R8's figures for the frozen design and
 still R7's for the ECO database, whose R8 sign-off recorded nothing.
 
@@ -390,6 +390,6 @@ group. The clock report misses its skew as on R7.
 R8's pass-cap ECO is faulty, for two causes in its script that the new
 netlist exposed: a READ exit load shared with ``crc_ok``'s own next value,
 and a decode net at the fanout limit. The script now avoids both (28ab3ba,
-18ed471), and neither change has been through a whole ECO build. The ECO must find a point where the cap
-reaches the state decision alone, and then be built, signed off and its
-views written, before R8's layout can carry the pass cap.
+18ed471), and neither change has been through a whole ECO build. The ECO
+must be built to the end with them, signed off and its views written,
+before R8's layout can carry the pass cap.
