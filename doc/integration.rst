@@ -174,12 +174,14 @@ DRC                         TM2.c                                          TM2.c
 Power                       98.4 mW in the decoder-aided sweep, 93.1 mW    99.2 and 92.8 mW
                             over the whole pass
 IR drop                     VDD 0.988%, VSS 0.879%                         0.975% and 0.881%
-Pass-cap ECO                built on R8's database and faulty: CRC_OK set  applied and signed off (R6,
-                            in a capped window, one pin at fanout 9        R7)
+Pass-cap ECO                rebuilt on R8's database; gate simulation,     applied and signed off (R6,
+                            equivalence and electrical pass, whole         R7)
+                            sign-off not run
 =========================== ============================================== =============================
 
-The hand-off views are written from the pass-cap ECO database, and R8's is
-faulty (``runs/r8.rst``, section 8), so R8 wrote no views. The chip's clock
+The hand-off views are written from the pass-cap ECO database, whose whole
+sign-off has not been run on R8 (``runs/r8.rst``, section 8), so R8 wrote
+no views. The chip's clock
 tree balances the block by the models' clock tree paths, as section 4.3
 describes, and R8's register arrivals above are within 0.02 ns of R7's, on
 which R7's models were written. Section 4 and the rest of these notes still

@@ -24,8 +24,10 @@ The frozen design's sign-off gives SIGNOFF OPEN with 27 checks passed and
 ``drc`` open on TM2.c alone. Setup and hold are met in both modes at every
 corner, with and without the metal fill, and the spare groups now reach
 every cell. The clock report still misses the register skew and the slow
-insertion delay. The pass-cap ECO on R8's database is faulty (section 8),
-so R8 is no release and wrote no hand-off views.
+insertion delay. The first pass-cap ECO on R8's database was faulty
+(section 8), so R8 is no release and wrote no hand-off views. A second ECO
+build, with the script fixed, passes the checks that had failed, and has
+not yet been signed off whole.
 
 1. Changes since R7
 ===================
@@ -272,11 +274,17 @@ threads, the script reported:
    ECO: CONTROL address from {{acc_addr\[0\]} 0} {{acc_addr\[1\]} 1} {_079786_ 0}, write from {_079764_ 0}
    ECO: READ exit load _220466_/A1, of the complement
 
-That build was still routing when the work landed, so neither its gate
-simulation nor its equivalence has been run. The ECO of R8 is therefore not
-usable as built, and has not yet been built to the end with these
-changes. The three misses stand in ``signoff/pending`` with these
-reasons. ``runs/signoff.csv`` holds R8's figures for the frozen design and
+That build ran to the end (``eco-db`` and ``eco-final``, 19:52 to 20:29
+UTC). It took 11 spare cells, its route went from 343 violations to none,
+and no net broke an antenna rule. Sign-off's own checks of the three
+faults alone (``signoff run signoff/pusch_eco.toml --only
+gatesim,equiv,electrical``, 14 threads, 8 minutes) then passed on it:
+``gatesim`` 24 of 24 with ``test=pass_cap`` on the final netlist,
+``equiv`` with every register's next state equal, and ``electrical`` 19 of
+19. Each check's only failure was the pending row of R8's first ECO
+database, under which nothing failed any more, so the three rows were
+removed. The whole ECO sign-off, ``make eco-record`` and the views have not
+been run on this database. ``runs/signoff.csv`` holds R8's figures for the frozen design and
 still R7's for the ECO database, whose R8 sign-off recorded nothing.
 
 9. Tests of the RTL change
@@ -387,9 +395,9 @@ without the fill (+0.241 and +0.216 ns of setup, R7 +0.049 and +0.032 ns),
 the fill has no M4Fil.b marker, and every cell is within 133 um of a spare
 group. The clock report misses its skew as on R7.
 
-R8's pass-cap ECO is faulty, for two causes in its script that the new
-netlist exposed: a READ exit load shared with ``crc_ok``'s own next value,
-and a decode net at the fanout limit. The script now avoids both (28ab3ba,
-18ed471), and neither change has been through a whole ECO build. The ECO
-must be built to the end with them, signed off and its views written,
-before R8's layout can carry the pass cap.
+R8's first pass-cap ECO was faulty, for two causes in its script that the
+new netlist exposed: a READ exit load shared with ``crc_ok``'s own next
+value, and a decode net at the fanout limit. The script now avoids both
+(28ab3ba, 18ed471), and the ECO built with them passes sign-off's gate
+simulation, equivalence and electrical checks. Its whole sign-off and its
+views are still to be run before R8's layout carries the pass cap.

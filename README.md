@@ -40,25 +40,23 @@ SIGNOFF OPEN with 27 checks passed and `drc` open on TM2.c alone. Setup
 and hold are met in both modes at every corner, without the metal fill in
 sign-off and with it in `scripts/fill_timing.py`. Slew, capacitance and
 fanout, the netlist against the RTL, LVS, routing, antennas, IR drop, clock
-slew, the bench and the gate simulations pass. **R8's pass-cap ECO database
-is not usable**: its final netlist reports CRC_OK = 1 in a capped window's
-status word, and one of its pins drives 9 loads against 8. Both causes lie in the
-ECO script and are found (`runs/r8.rst`, section 8). The script now avoids
-both, but the ECO has not been built to the end again, so R8 wrote no
-hand-off views. The last ECO database that signed off with only TM2.c open is R7's
+slew, the bench and the gate simulations pass. **R8's first pass-cap ECO
+database was faulty**: its final netlist reported CRC_OK = 1 in a capped
+window's status word, and one of its pins drove 9 loads against 8. Both
+causes lay in the ECO script, which now avoids them (`runs/r8.rst`, section
+8). The ECO built again with the fixed script passes sign-off's gate
+simulation (24 of 24), equivalence and electrical checks, run alone, but
+its whole sign-off and the hand-off views have not been run. The last ECO
+database that signed off whole, with only TM2.c open, is R7's
 (`runs/r7.rst`). What is left:
 
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
   Its rows in `signoff/pending` are the only ones under `drc`, and they
   name that rule alone.
-- The pass-cap ECO on R8's netlist: the load of `crc_ok` at the READ exit
-  was an inverter that also feeds `crc_ok`'s own next value, so the cap set
-  CRC_OK, and its address decode took a net already at the fanout limit.
-  The script now takes the cap in behind that inverter, on the load that
-  reaches the state alone, and leaves nets at the limit out (18ed471,
-  28ab3ba). The ECO has not yet been built to the end and signed off with
-  these changes.
+- The pass-cap ECO on R8's database: built again with the fixed script
+  (18ed471, 28ab3ba), it passes the three checks that had failed, and its
+  whole sign-off, its record and the views are still to run.
 - The clock report (fourth attempt, a tree balanced by design): register
   skew 0.455 ns (slow) and 0.240 ns (fast) against 0.35 and 0.20 ns, and
   insertion delay 2.467 ns against 2.20 ns at the slow corner (frozen
@@ -82,14 +80,13 @@ utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
 The pass cap (CONTROL bit 1) is specified in plan 8.3 and interface 5.2 to
 6.3, reviewed in `doc/design_review.rst` section 5, and written as a patch
 in `eco/`. The metal-only ECO (`flow/eco_pass_cap.tcl`) took ten spare cells
-on R7's database and eleven on R8's, where the result is faulty. Chip
-integration is described in `doc/integration.rst`, whose section 1.5 gives
-R8's figures.
+on R7's database and eleven on R8's. Chip integration is described in
+`doc/integration.rst`, whose section 1.5 gives R8's figures.
 
 The following table compares the targets with the frozen design of run R8,
-since R8's ECO database is faulty. The ECO's own goal is given from the
-patched RTL's bench. Sign-off times the database, which holds no metal
-fill, so the timing of R8's GDS with its fill comes from
+since R8's ECO database has not been signed off whole. The ECO's own goal is
+given from the patched RTL's bench. Sign-off times the database, which holds
+no metal fill, so the timing of R8's GDS with its fill comes from
 `scripts/fill_timing.py`, with the fill taken as grounded (an upper bound).
 Release 1.1's figures (R6) are in `runs/r6.rst`.
 
@@ -101,7 +98,7 @@ Release 1.1's figures (R6) are in `runs/r6.rst`.
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes; worst slew 0.524 ns against 0.595 ns at a macro input (slow) | `electrical` |
 | Clock slew | 150 ps | 41.4 ps (typical) | `clocks` |
 | Status word latency | 48,000 cycles | 40,078 cycles (workload, three passes) | `bench` |
-| Capped status latency | 12,500 cycles | 12,004 cycles on the patched RTL's bench; R8's ECO netlist fails the capped run | `bench`, `gatesim`, goal |
+| Capped status latency | 12,500 cycles | 12,004 cycles on the patched RTL's bench; the capped run passes on the rebuilt ECO netlist | `bench`, `gatesim`, goal |
 | Decoder-aided pass | about 15,000 cycles | 14,309 cycles | `bench` |
 | Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists, BIST of all twelve macros included | `bench`, `gatesim` |
 | Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 85.0% | `coverage`, `mutants` |
@@ -129,8 +126,9 @@ timing script is needed. The design is about twice the first planned size of
 
 The following changes have landed since release 1.1. R7 was the first
 whole run of those up to 42fc7aa, and R8 is the run of those up to 9e725bb,
-with the ECO script's fix of 76fc673; the three later ECO script changes
-(28ab3ba, 00900a3, 18ed471) have had no whole ECO build.
+with the ECO script's fix of 76fc673; the ECO built with the three later
+ECO script changes (28ab3ba, 00900a3, 18ed471) has had only its gate
+simulation, equivalence and electrical checks.
 
 - Timing with the metal fill (`scripts/fill_timing.py`, plan 10.5.2) runs
   in `make signoff` on both designs. It times every endpoint in both modes
