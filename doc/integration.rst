@@ -157,34 +157,37 @@ Run R8 (``runs/r8.rst``) is the latest run of the main branch, and it is not
 a release. It keeps the outline, pins, taps and grid of release 1.1, builds
 the clock tree as an H-tree from the clock pin to 32 taps, and holds the
 reset and arbitration change of ``plan.rst``, section 10.6. The figures that
-the chip sees are given below for the frozen design.
+the chip sees are given below for the pass-cap ECO database, from which the
+views were written, with the frozen design's where they differ.
 
 =========================== ============================================== =============================
 Item                        Figure (run R8)                                Against release 1.1 (R6)
 =========================== ============================================== =============================
 Setup, slow corner          +0.241 ns without the fill, +0.216 ns with it  +0.054 ns, -0.102 ns with
                             (fill taken as grounded)                       the fill
-Hold, fast corner           +0.093 ns without the fill, +0.100 ns with it  +0.095 ns, +0.085 ns
+Hold, fast corner           +0.098 ns without the fill, +0.100 ns with it  +0.095 ns, +0.085 ns
+                            (frozen design +0.093 ns without the fill)
 Register arrivals of        2.012 to 2.467 ns (slow), 0.942 to 1.183 ns    up to 2.638 ns (slow) and
 ``clk``                     (fast), from the clock pin, without derate     1.165 ns (fast)
 Register arrivals of        0.458 to 0.484 ns (slow), 0.192 to 0.220 ns    --
 ``clk_reg``                 (fast)
-Timing models               not written for R8 (R7's are the latest)       written from R6's ECO database
+Timing models, ``clk``      min 0.628, max 2.381 ns (slow); 0.419, 1.597   0.623, 2.358 ns (slow,
+clock tree path (rise)      ns (typical); 0.299, 1.140 ns (fast)           models of R5)
+Timing models, ``clk_reg``  min 0.361, max 0.387 ns (slow); 0.231, 0.257   0.459, 0.490 ns (slow,
+clock tree path (rise)      ns (typical); 0.160, 0.186 ns (fast)           models of R5)
 DRC                         TM2.c                                          TM2.c
 Power                       98.4 mW in the decoder-aided sweep, 93.1 mW    99.2 and 92.8 mW
                             over the whole pass
 IR drop                     VDD 0.988%, VSS 0.879%                         0.975% and 0.881%
-Pass-cap ECO                rebuilt on R8's database; gate simulation,     applied and signed off (R6,
-                            equivalence and electrical pass, whole         R7)
-                            sign-off not run
 =========================== ============================================== =============================
 
-The hand-off views are written from the pass-cap ECO database, whose whole
-sign-off has not been run on R8 (``runs/r8.rst``, section 8), so R8 wrote
-no views. The chip's clock
-tree balances the block by the models' clock tree paths, as section 4.3
-describes, and R8's register arrivals above are within 0.02 ns of R7's, on
-which R7's models were written. Section 4 and the rest of these notes still
+The chip's clock tree balances the block by the models' clock tree paths,
+as section 4.3 describes: it delivers ``clk`` to the block's pin early by
+up to 2.381 ns at the slow corner and 1.140 ns at the fast corner, and
+``clk_reg`` by 0.387 and 0.186 ns. The models are written without the clock
+pin's driving cell, one corner a session, and their minimum on ``clk`` is
+the arrival at an SRAM clock pin, which the macro branches of the tree
+bring ahead of the registers. Section 4 and the rest of these notes still
 give release 1.1's figures.
 
 2. Placement

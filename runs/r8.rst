@@ -18,16 +18,19 @@ signoff NUM_CORES=14``, which reused every stage. Its ECO build stopped on
 the ECO script (section 8). The script was fixed (76fc673), the ECO was
 built again by hand beside the frozen design's sign-off, and ``make
 signoff`` then went on to the ECO's sign-off. That found the ECO database
-faulty, and the run was stopped before the ECO's record and the views.
+faulty, and the run was stopped before the ECO's record and the views. The
+ECO was built again with a further fix of the script, and in a later
+session signed off, recorded and written out as views from the same clone.
 
 The frozen design's sign-off gives SIGNOFF OPEN with 27 checks passed and
 ``drc`` open on TM2.c alone. Setup and hold are met in both modes at every
 corner, with and without the metal fill, and the spare groups now reach
 every cell. The clock report still misses the register skew and the slow
 insertion delay. The first pass-cap ECO on R8's database was faulty
-(section 8), so R8 is no release and wrote no hand-off views. A second ECO
-build, with the script fixed, passes the checks that had failed, and has
-not yet been signed off whole.
+(section 8). The second ECO build, with the script fixed, gives SIGNOFF
+OPEN with 28 checks passed and ``drc`` open on TM2.c alone, and the
+hand-off views were written from it. R8 is not a release, because its
+``make signoff`` was held and resumed around ECO steps run by hand.
 
 1. Changes since R7
 ===================
@@ -153,6 +156,16 @@ func   fast   hold   +0.098    +0.100    +0.002   0 of 22,460
 shift  slow   setup  +21.914   +21.740   -0.174   0 of 22,488
 shift  fast   hold   +0.093    +0.100    +0.008   0 of 21,407
 ====== ====== ====== ========= ========= ======== =========================
+
+The probe of ``runs/fill_timing.rst`` (section 1) was repeated on R8's
+frozen database with ``signoff`` 1.6d. Two Metal3 ``dbFill`` bars of
+846 x 1 um were written 0.6 um above and below the longest Metal3 segment of
+``net34898`` into a copy of ``6_final.odb``, and ``signoff run --only
+parasitics`` on the copy (568 s at one thread) gave SPEFs equal to
+sign-off's own but for the date line, with ``net34898`` at 0.226353 pF in
+both. The extraction still leaves out fill held in the database, so the
+``fill_timing`` row keeps its 'tool:' reason. The control case with the
+bars on a ground net was not repeated on R8.
 
 6. Clock tree
 =============
@@ -283,9 +296,46 @@ gatesim,equiv,electrical``, 14 threads, 8 minutes) then passed on it:
 ``equiv`` with every register's next state equal, and ``electrical`` 19 of
 19. Each check's only failure was the pending row of R8's first ECO
 database, under which nothing failed any more, so the three rows were
-removed. The whole ECO sign-off, ``make eco-record`` and the views have not
-been run on this database. ``runs/signoff.csv`` holds R8's figures for the frozen design and
-still R7's for the ECO database, whose R8 sign-off recorded nothing.
+removed.
+
+In a later session the clone, moved to 5cbb3c6 (documents and pending rows
+only), ran ``make eco-sign ECO_JOBS=14`` on this database from 21:06 to
+22:34 UTC, then ``make eco-record`` and ``make views``. The ECO's sign-off
+gave SIGNOFF OPEN with 28 checks passed and ``drc`` open on TM2.c alone:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4386 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN pusch_eco (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+The ECO database's figures are compared with the frozen design's below.
+
+=================================== ========================== ==========================
+Figure                              Frozen design              Pass-cap ECO
+=================================== ========================== ==========================
+Setup slack, slow                   +0.241 ns                  +0.241 ns
+Hold slack, fast                    +0.093 ns                  +0.098 ns
+Setup and hold with the fill        +0.216 and +0.100 ns       +0.216 and +0.100 ns
+Slew, capacitance, fanout           pass                       pass, worst 0.524 ns and
+                                                               51.3 fF as on the frozen
+Routing                             0 of 83,471 nets open      0 of 83,480 nets open
+Frozen layers and placement         --                         8 of 8, 178 nets rerouted
+Gate simulation                     24 of 24                   24 of 24, ``pass_cap``
+                                                               included
+Capped status latency               --                         12,004 cycles (12,500)
+IR drop, VDD and VSS                0.988% and 0.879%          0.988% and 0.879%
+Power, sweep and whole pass         98.4 and 93.1 mW           98.4 and 93.1 mW
+Clock skew and insertion, slow      0.455 and 2.467 ns         0.455 and 2.467 ns
+DRC                                 TM2.c                      TM2.c
+=================================== ========================== ==========================
+
+Of the ECO's own checks (``make eco-checks``), scan shift (8 chains),
+reset, current density (Metal5 37.4%) and timing with the fill pass, and
+the clock report fails as on the frozen design, so ``make eco-sign`` exited
+non-zero on that script alone. ``runs/signoff.csv`` now holds R8's figures
+for both databases, and ``make views`` wrote the hand-off views from the ECO
+database (section 10).
 
 9. Tests of the RTL change
 ==========================
@@ -398,6 +448,12 @@ group. The clock report misses its skew as on R7.
 R8's first pass-cap ECO was faulty, for two causes in its script that the
 new netlist exposed: a READ exit load shared with ``crc_ok``'s own next
 value, and a decode net at the fanout limit. The script now avoids both
-(28ab3ba, 18ed471), and the ECO built with them passes sign-off's gate
-simulation, equivalence and electrical checks. Its whole sign-off and its
-views are still to be run before R8's layout carries the pass cap.
+(28ab3ba, 18ed471). The ECO built with them signs off with TM2.c alone
+open, with the same setup slack as the frozen design and +0.098 ns of hold.
+
+``make views`` (3 minutes) wrote the GDS, LEF, netlists, Liberty and SPEF
+at three corners, SDC and reports from the ECO database into
+``build/views``, one timing model a session. The models' clock tree paths
+on ``clk`` reach 2.381 ns (slow), 1.597 ns (typical) and 1.140 ns (fast),
+within 0.01 ns of R7's, and ``doc/integration.rst`` section 1.5 gives
+them to the chip.

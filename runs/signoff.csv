@@ -25,16 +25,16 @@ pusch_eco,bench_da_sweep_end_ns,125964
 pusch_eco,bench_da_sweep_start_ns,118575
 pusch_eco,bench_pass_cycles,14309
 pusch_eco,bench_status_latency_cycles,40078
-pusch_eco,cell_area_um2,1.3813e+06
+pusch_eco,cell_area_um2,1.38619e+06
 pusch_eco,core_area_um2,4.41241e+06
 pusch_eco,die_area_um2,4.5488e+06
-pusch_eco,excepted_endpoints,2618
+pusch_eco,excepted_endpoints,2634
 pusch_eco,exceptions,14
-pusch_eco,hold_slack_ns,0.073459
+pusch_eco,hold_slack_ns,0.098214
 pusch_eco,max_delays_ns,48.138
 pusch_eco,period_ns,8.138
-pusch_eco,power_mw,97.5672
-pusch_eco,setup_slack_ns,0.048522
-pusch_eco,synth_cells,130067
-pusch_eco,timed_endpoints,44712
-pusch_eco,wire_length_um,4.78745e+06
+pusch_eco,power_mw,98.4477
+pusch_eco,setup_slack_ns,0.240989
+pusch_eco,synth_cells,129799
+pusch_eco,timed_endpoints,44966
+pusch_eco,wire_length_um,4.80486e+06

@@ -29,43 +29,37 @@ port and the self-test start keep their rules at any timing of a reset
 `build/` and no lock to compare, built every stage to the filled GDS
 (`make fill NUM_CORES=12`, 2 h 26 min), and `make signoff NUM_CORES=14` at
 9e725bb, which changes no input of a stage, signed it off and ran the
-project's own checks on it. The pass-cap ECO script stopped on R8's netlist
-(FLW-0942). It was fixed (76fc673), the ECO was built again by hand within
-that `make signoff`, and the ECO's sign-off with its own configuration
-(`signoff/pusch_eco.toml`) then found the ECO database faulty and was
-stopped (`runs/r8.rst`, section 8). R8 is therefore not a release.
+project's own checks on it. The pass-cap ECO on R8's netlist needed three
+fixes of its script (76fc673, 28ab3ba, 18ed471), and its first database
+was faulty. The ECO was built again by hand with the fixed script, and
+then signed off with its own configuration (`signoff/pusch_eco.toml`),
+recorded, and written out as the hand-off views (`runs/r8.rst`, sections
+8 and 10). R8 is not a release, because its `make signoff` was held and
+resumed around those hand-run steps.
 
-**The block is not signed off.** The frozen design's sign-off ends in
-SIGNOFF OPEN with 27 checks passed and `drc` open on TM2.c alone. Setup
-and hold are met in both modes at every corner, without the metal fill in
-sign-off and with it in `scripts/fill_timing.py`. Slew, capacitance and
-fanout, the netlist against the RTL, LVS, routing, antennas, IR drop, clock
-slew, the bench and the gate simulations pass. **R8's first pass-cap ECO
-database was faulty**: its final netlist reported CRC_OK = 1 in a capped
-window's status word, and one of its pins drove 9 loads against 8. Both
-causes lay in the ECO script, which now avoids them (`runs/r8.rst`, section
-8). The ECO built again with the fixed script passes sign-off's gate
-simulation (24 of 24), equivalence and electrical checks, run alone, but
-its whole sign-off and the hand-off views have not been run. The last ECO
-database that signed off whole, with only TM2.c open, is R7's
-(`runs/r7.rst`). What is left:
+**The block is not signed off.** Both databases end in SIGNOFF OPEN with
+`drc` open on TM2.c alone: the frozen design with 27 checks passed, and the
+pass-cap ECO database with 28. Setup and hold are met in both modes at
+every corner, without the metal fill in sign-off and with it in
+`scripts/fill_timing.py`. Slew, capacitance and fanout, the netlists
+against the RTL, LVS, routing, antennas, IR drop, clock slew, the bench and
+the gate simulations, the capped run on the ECO's final netlist included,
+pass. What is left:
 
 - TM2.c, the TopMetal2 global density. TopMetal2 belongs to the chip,
   which draws and fills it over the block, so the block leaves it empty.
   Its rows in `signoff/pending` are the only ones under `drc`, and they
   name that rule alone.
-- The pass-cap ECO on R8's database: built again with the fixed script
-  (18ed471, 28ab3ba), it passes the three checks that had failed, and its
-  whole sign-off, its record and the views are still to run.
 - The clock report (fourth attempt, a tree balanced by design): register
   skew 0.455 ns (slow) and 0.240 ns (fast) against 0.35 and 0.20 ns, and
-  insertion delay 2.467 ns against 2.20 ns at the slow corner (frozen
-  design). The trunk's east half reaches its taps up to 0.27 ns after the
+  insertion delay 2.467 ns against 2.20 ns at the slow corner, on both
+  databases. The trunk's east half reaches its taps up to 0.27 ns after the
   west half, because its branches route around the decoder's macros (R7's
   reading, plan 10.4.5).
 - Timing with the metal fill: sign-off's extraction leaves out fill held
-  in the database, so it cannot time the GDS as drawn (a 'tool:' row), and
-  `scripts/fill_timing.py` stands in. On R8 it passes.
+  in the database, so it cannot time the GDS as drawn (a 'tool:' row,
+  tried again on R8 with the same result), and `scripts/fill_timing.py`
+  stands in. On R8 it passes on both databases.
 
 The RTL was frozen at commit 7316bdc. Three changes followed, each with a
 report's or a test's reason (plan 10.6): 399 registers that hold a
@@ -81,41 +75,42 @@ The pass cap (CONTROL bit 1) is specified in plan 8.3 and interface 5.2 to
 6.3, reviewed in `doc/design_review.rst` section 5, and written as a patch
 in `eco/`. The metal-only ECO (`flow/eco_pass_cap.tcl`) took ten spare cells
 on R7's database and eleven on R8's. Chip integration is described in
-`doc/integration.rst`, whose section 1.5 gives R8's figures.
+`doc/integration.rst`, whose section 1.5 gives R8's figures and the clock
+tree paths of its timing models.
 
-The following table compares the targets with the frozen design of run R8,
-since R8's ECO database has not been signed off whole. The ECO's own goal is
-given from the patched RTL's bench. Sign-off times the database, which holds
-no metal fill, so the timing of R8's GDS with its fill comes from
+The following table compares the targets with run R8's pass-cap ECO
+database, from which the hand-off views were written. Where the frozen
+design differs, its figure is given too. Sign-off times the database, which
+holds no metal fill, so the timing of R8's GDS with its fill comes from
 `scripts/fill_timing.py`, with the fill taken as grounded (an upper bound).
 Release 1.1's figures (R6) are in `runs/r6.rst`.
 
-| Target | Limit | Measured (run R8, frozen design) | Check |
+| Target | Limit | Measured (run R8, pass-cap ECO database) | Check |
 |---|---|---|---|
 | Core clock, setup | 8.138 ns, slack at least 0 | +0.241 ns at the slow corner, without the metal fill | `slack` |
 | Setup with the metal fill | slack at least 0 | +0.216 ns at the slow corner, fill taken as grounded | `scripts/fill_timing.py` |
-| Hold | slack at least 0 | +0.093 ns at the fast corner without the fill, +0.100 ns with it | `slack`, `scripts/fill_timing.py` |
+| Hold | slack at least 0 | +0.098 ns at the fast corner without the fill, +0.100 ns with it (frozen design +0.093 ns without the fill) | `slack`, `scripts/fill_timing.py` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes; worst slew 0.524 ns against 0.595 ns at a macro input (slow) | `electrical` |
 | Clock slew | 150 ps | 41.4 ps (typical) | `clocks` |
 | Status word latency | 48,000 cycles | 40,078 cycles (workload, three passes) | `bench` |
-| Capped status latency | 12,500 cycles | 12,004 cycles on the patched RTL's bench; the capped run passes on the rebuilt ECO netlist | `bench`, `gatesim`, goal |
+| Capped status latency | 12,500 cycles | 12,004 cycles on the patched RTL's bench; the capped run passes on the ECO's final netlist | `bench`, `gatesim`, goal |
 | Decoder-aided pass | about 15,000 cycles | 14,309 cycles | `bench` |
 | Bench, gate simulation | every run passes | 16 of 16 on RTL; 24 of 24 on both netlists, BIST of all twelve macros included | `bench`, `gatesim` |
 | Coverage, mutants | 90%; 85% and 70% | lines 96.3%, branches 92.7%; mutants 86.7%, control 85.0% | `coverage`, `mutants` |
 | Equivalence, netlist against RTL | equal | pass | `equiv`, `rtl` |
-| Frozen layers and placement | unchanged but for spares | pass, 8 of 8, on R8's ECO database | `frozen` |
-| Routing, LVS, grid | clean | pass, 0 of 83,471 nets open | `routing`, `lvs`, `grid` |
+| Frozen layers and placement | unchanged but for spares | pass, 8 of 8, 178 nets rerouted | `frozen` |
+| Routing, LVS, grid | clean | pass, 0 of 83,480 nets open | `routing`, `lvs`, `grid` |
 | Antenna | ratio at most 200 | pass | `antenna` |
 | DRC | clean | TM2.c only (TopMetal2 is the chip's) | `drc` |
 | Static IR drop | 1.6% at the measured power | VDD 0.988%, VSS 0.879% | `ir` |
 | Power | reported | 98.4 mW in the decoder-aided sweep, 93.1 mW over the whole pass | `power` |
 | Current density | 56% of the DC limit at the measured power | Metal5 37.4%, Metal1 rails 35.2% | `scripts/current_density.py` |
-| Clock tree | skew 0.35 ns, insertion 2.20 ns, macro lead 0.80 ns (slow) | **skew 0.455 ns, insertion 2.467 ns**, every lead met (at least 1.111 ns); fast: **skew 0.240 ns** against 0.20 ns, insertion 1.183 ns, leads at least 0.468 ns against 0.35 ns | `scripts/clock_report.py` |
+| Clock tree | skew 0.35 ns, insertion 2.20 ns, macro lead 0.80 ns (slow) | **skew 0.455 ns, insertion 2.467 ns**, every lead met (at least 1.110 ns); fast: **skew 0.240 ns** against 0.20 ns, insertion 1.183 ns, leads at least 0.467 ns against 0.35 ns | `scripts/clock_report.py` |
 | Scan | full, 8 chains | 8 chains shift clean (10,114 flops) | `scripts/scan_shift_sim.py` |
 | Reset | no control output unknown | pass | `scripts/reset_sim.py` |
 | Outline | about 2:1 at 52% | core 2,970.24 x 1,485.54 um (2.00:1), die 3,000.96 x 1,515.78 um | `scripts/check_floorplan.py` |
-| Spares | about 1%, 150 um | 924 cells (1.09%), farthest cell 133 um | same |
-| Size | about 62,000 logic cells at L = 2 (ceiling 64,000) | 61,915 logic cells | `size` |
+| Spares | about 1%, 150 um | 924 cells (1.09%), farthest cell 133 um, before the ECO took 11 | same |
+| Size | about 62,000 logic cells at L = 2 (ceiling 64,000) | 61,778 logic cells (frozen design 61,915) | `size` |
 
 The constraints set no slew limit on clock paths, so no clock-pin slew
 script runs. The design has one level, which sign-off times flat, so no flat
@@ -126,9 +121,7 @@ timing script is needed. The design is about twice the first planned size of
 
 The following changes have landed since release 1.1. R7 was the first
 whole run of those up to 42fc7aa, and R8 is the run of those up to 9e725bb,
-with the ECO script's fix of 76fc673; the ECO built with the three later
-ECO script changes (28ab3ba, 00900a3, 18ed471) has had only its gate
-simulation, equivalence and electrical checks.
+with its pass-cap ECO built with the ECO script of 18ed471.
 
 - Timing with the metal fill (`scripts/fill_timing.py`, plan 10.5.2) runs
   in `make signoff` on both designs. It times every endpoint in both modes
