@@ -14,7 +14,6 @@ concrete cases through it. Each finding below gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their plusargs in ``design.json``
 (bench ``tb/pusch_tb.sv``), and layout runs by their record in ``runs/``.
-A cover marked "not yet run" exists as a check but has no result yet.
 
 2. First review
 ===============
@@ -65,8 +64,10 @@ m2    minor    Padding spreads through the DFT into all    The re-encoder regene
                references of the last symbol
 m3    minor    A BIST start and a descriptor in one cycle  The descriptor wins, the start is        ``test=bist``
                were both accepted                          refused and flagged
-m4    minor    The pass-cap bit needs a readable register  Spare flops on ``clk_reg`` by the        ECO record (not yet run)
-                                                           register port
+m4    minor    The pass-cap bit needs a readable register  Spare flops on ``clk_reg`` by the        ECO record, ``runs/r8.rst`` section 8.
+                                                           register port                            The register file runs on ``clk``, so
+                                                                                                    the cap takes a ``clk`` spare and the
+                                                                                                    ``clk_reg`` spares stay unused
 ===== ======== =========================================== ======================================== ==========================================
 
 3. Second review
