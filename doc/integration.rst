@@ -19,23 +19,17 @@ scan pins. The block holds twelve SRAM macros and its own power grid, and it
 is fed only through five TopMetal1 taps per rail. What is seen at the ports
 and registers is specified in ``interface.rst``.
 
-The block is not signed off. Measured figures below come from run R6
-(``runs/r6.rst``), the run of release 1.1, and each is marked with it. They
+The block is not signed off. Measured figures below come from run R9
+(``runs/r9.rst``), the run of release 1.2, and each is marked with it. They
 are those of the pass-cap ECO database (section 9), from which the hand-off
-views are written. Timing, IR drop, clock arrival, electrical and power figures
-marked "(run R6, frozen design)" come from the frozen design's sign-off. The
-ECO's own sign-off gives the same figures to the digits printed here,
-except setup (+0.054 ns against +0.053 ns). The ECO differs from the frozen design only in ten
-spare cells and the nets that they join.
+views are written. The ECO differs from the frozen design only in eleven
+spare cells and the nets that they join. The frozen design's sign-off gives
+the same figures within 0.02 ns, except hold at the fast corner (+0.093 ns
+against +0.098 ns).
 
-Run R6 rebuilt the netlist, placement, clock tree and routing of run R5 byte
-for byte and differs from it only from the repair after routing on, so the
-outline, pins, taps, scan chains and tree structure are those of R5. R6's
-views are written only after the ECO's sign-off ends, so the figures read
-from the views (the abstract's pins and taps, and the clock tree paths of
-the timing models) are still those of run R5 and are marked so. Every open
-item stands in ``signoff/pending``, and section 1.4 lists those that reach
-the chip.
+Run R9 rebuilt every database of run R8 byte for byte, so figures of R8's
+records hold for R9 as well. Every open item stands in ``signoff/pending``,
+and section 1.4 lists those that reach the chip.
 
 1.1 Outline
 -----------
@@ -117,78 +111,29 @@ arrival (section 5), while the resolved files stand alone.
 1.4 Open items at the chip
 --------------------------
 
-The open items of run R6 that the chip sees are listed below.
+The open items of run R9 that the chip sees are listed below.
 
 =================== ========================================= ==================================
-Item                Figure (run R6)                           Effect at the chip
+Item                Figure (run R9)                           Effect at the chip
 =================== ========================================= ==================================
-Clock insertion     2.638 ns (slow) against 2.20 ns, and      The chip must deliver the clocks
-delay               1.165 ns (fast) against 1.20 ns, met      earlier than planned (section 4.3)
-Setup with the      -0.102 ns at the slow corner (``func``,   The GDS as drawn may miss setup
-metal fill          fill taken as grounded), 3 endpoints      at the slow corner by up to
-                    (frozen design -0.100 ns)                 0.102 ns
+Clock insertion     2.467 ns (slow) against 2.20 ns, and      The chip must deliver the clocks
+delay               1.183 ns (fast) against 1.20 ns, met      earlier than planned (section 4.3)
+Clock skew          0.455 ns (slow) against 0.35 ns, and      None outside the block. The port
+                    0.240 ns (fast) against 0.20 ns           registers stay within 0.192 ns of
+                                                              the mean (section 5)
 TopMetal2 density   TM2.c, no TopMetal2 in the block          Met by the chip (section 3.4)
-                    (frozen design)
 =================== ========================================= ==================================
 
 Sign-off times the database, which holds no metal fill, and the fill is
 added to the GDS alone. Without the fill, setup and hold are met at every
-corner in both modes, with +0.053 ns of setup at the slow corner and
-+0.095 ns of hold at the fast corner (run R6, frozen design), and the scan
-inputs meet hold (section 7). With the fill of R6's GDS taken as grounded
-(``scripts/fill_timing.py``, an upper bound), setup at the slow corner falls
-to -0.102 ns on the ECO database, on ``estimator.est_lane_c`` and
-``egress.out_tdata``, and hold at the fast corner to +0.085 ns
-(``runs/fill_timing.rst``). The hold miss of
-run R4 is gone. No pin is over its slew or capacitance limit at any corner
-(run R6, frozen design), because the repair after routing now judges both on
-the extracted wires. Run R5 had left 29 slew and 4 capacitance pins over at
-the slow corner. The net that the pass-cap change left over its antenna
-ratio in run R5 is gone, and no net of the ECO database breaks an antenna
-rule (section 9). TM2.c is the only DRC marker of the filled GDS (run R6,
-frozen design). The block's other open items stay inside it: the register
-skew and the lead of three SRAM macros over their wrapper registers at each
-corner (section 4.2).
-
-1.5 Run R8 on the main branch
------------------------------
-
-Run R8 (``runs/r8.rst``) is the latest run of the main branch, and it is not
-a release. It keeps the outline, pins, taps and grid of release 1.1, builds
-the clock tree as an H-tree from the clock pin to 32 taps, and holds the
-reset and arbitration change of ``plan.rst``, section 10.6. The figures that
-the chip sees are given below for the pass-cap ECO database, from which the
-views were written, with the frozen design's where they differ.
-
-=========================== ============================================== =============================
-Item                        Figure (run R8)                                Against release 1.1 (R6)
-=========================== ============================================== =============================
-Setup, slow corner          +0.241 ns without the fill, +0.216 ns with it  +0.054 ns, -0.102 ns with
-                            (fill taken as grounded)                       the fill
-Hold, fast corner           +0.098 ns without the fill, +0.100 ns with it  +0.095 ns, +0.085 ns
-                            (frozen design +0.093 ns without the fill)
-Register arrivals of        2.012 to 2.467 ns (slow), 0.942 to 1.183 ns    up to 2.638 ns (slow) and
-``clk``                     (fast), from the clock pin, without derate     1.165 ns (fast)
-Register arrivals of        0.458 to 0.484 ns (slow), 0.192 to 0.220 ns    --
-``clk_reg``                 (fast)
-Timing models, ``clk``      min 0.628, max 2.381 ns (slow); 0.419, 1.597   0.623, 2.358 ns (slow,
-clock tree path (rise)      ns (typical); 0.299, 1.140 ns (fast)           models of R5)
-Timing models, ``clk_reg``  min 0.361, max 0.387 ns (slow); 0.231, 0.257   0.459, 0.490 ns (slow,
-clock tree path (rise)      ns (typical); 0.160, 0.186 ns (fast)           models of R5)
-DRC                         TM2.c                                          TM2.c
-Power                       98.4 mW in the decoder-aided sweep, 93.1 mW    99.2 and 92.8 mW
-                            over the whole pass
-IR drop                     VDD 0.988%, VSS 0.879%                         0.975% and 0.881%
-=========================== ============================================== =============================
-
-The chip's clock tree balances the block by the models' clock tree paths,
-as section 4.3 describes: it delivers ``clk`` to the block's pin early by
-up to 2.381 ns at the slow corner and 1.140 ns at the fast corner, and
-``clk_reg`` by 0.387 and 0.186 ns. The models are written without the clock
-pin's driving cell, one corner a session, and their minimum on ``clk`` is
-the arrival at an SRAM clock pin, which the macro branches of the tree
-bring ahead of the registers. Section 4 and the rest of these notes still
-give release 1.1's figures.
+corner in both modes, with +0.241 ns of setup at the slow corner and
++0.098 ns of hold at the fast corner (frozen design +0.093 ns), and the
+scan inputs meet hold (section 7). With the fill of the GDS taken as
+grounded (``scripts/fill_timing.py``, an upper bound), setup at the slow
+corner is +0.216 ns and hold at the fast corner +0.100 ns, on both
+databases. No pin is over its slew, capacitance or fanout limit at any
+corner. No net of the ECO database breaks an antenna rule (section 9), and
+TM2.c is the only DRC marker of either filled GDS.
 
 2. Placement
 ============
@@ -207,8 +152,8 @@ nearest to 1/6, 1/2 and 5/6 of the width on the north edge and to 1/4 and
 3/4 on the south edge. The straps of one rail repeat every 50 um, and each
 VSS strap lies 25 um west of a VDD strap, so the taps are not symmetric about
 the block's north-south centre line. The following table gives the tap
-positions along the edges in each orientation, in the block's frame
-(run R5).
+positions along the edges in each orientation, in the block's frame,
+from the abstract of run R9.
 
 ============ ====== ============================ =====================
 Orientation  Rail   North edge, x (um)           South edge, x (um)
@@ -242,7 +187,7 @@ TopMetal1 at its spacing (1.64 um) from the straps.
 The halo is set by the pins. Each bundle leaves its edge straight on its own
 layer and must then turn onto the crossing direction, which takes one track
 a wire spread over the two layers of that direction. The chip's cells are
-kept out of that band, as derived below (pins from the abstract of run R5).
+kept out of that band, as derived below (pins from the abstract of run R9).
 
 ====== ============================ ======= ====================================
 Edge   Pins                         Halo    Tracks to turn the bundle
@@ -267,7 +212,7 @@ an ``sg13g2_buf_4`` at every input and 10 fF at every output.
 
 Every signal pin is 0.30 um wide and 1.00 um deep at the outline. The table
 gives the pin centres along their edge in the block's frame (R0), taken from
-the abstract of run R5. In a bus, bit i lies at the first position plus i
+the abstract of run R9. In a bus, bit i lies at the first position plus i
 times the step, and on the north edge the even bits are on the first layer
 named.
 
@@ -317,38 +262,35 @@ separate shapes, one for each rail. TopVia2 goes onto the taps only, because
 TopMetal1 elsewhere carries the straps of both rails and floating fill.
 
 The following table gives the tap centres and the current each tap carries
-at the measured power and at 1.25 times it (run R6, frozen design). The
-currents are those of sign-off's static IR solution, read from each rail's
-solved branch currents as the current in the TopMetal1 strap segment that
-ends at the tap centre. Each was taken from the one TopMetal1 segment of the
-rail's ``ir/VDD.current.csv`` or ``ir/VSS.current.csv`` with an end at the
-tap centre. They were read from the frozen design's solution, whose drop the
-ECO's sign-off repeats to the digit. Their sum is within 0.1 mA of the sweep power divided by the supply
-(99.2 mW at 1.2 V, 82.6 mA). Two instances draw twice the total.
+at the measured power and at 1.25 times it (run R9). The currents are those
+of sign-off's static IR solution, each taken from the one TopMetal1 segment
+of the rail's ``ir/VDD.current.csv`` or ``ir/VSS.current.csv`` with an end
+at the tap centre. Their sum is within 0.1 mA of the sweep power divided by
+the supply (98.4 mW at 1.2 V, 82.0 mA). Two instances draw twice the total.
 
 ====== ====== ========== ========== ============ =============
 Rail   Edge   x (um)     y (um)     Current (mA) At 1.25 (mA)
 ====== ====== ========== ========== ============ =============
-VDD    North  510.36     1,513.28   17.89        22.36
-VDD    North  1,510.36   1,513.28   19.64        24.55
-VDD    North  2,510.36   1,513.28   11.43        14.29
-VDD    South  760.36     2.50       19.34        24.18
-VDD    South  2,260.36   2.50       14.26        17.83
-VDD    All                          82.56        103.20
-VSS    North  485.36     1,513.28   18.05        22.56
+VDD    North  510.36     1,513.28   17.58        21.98
+VDD    North  1,510.36   1,513.28   19.73        24.66
+VDD    North  2,510.36   1,513.28   11.42        14.28
+VDD    South  760.36     2.50       19.03        23.79
+VDD    South  2,260.36   2.50       14.21        17.76
+VDD    All                          81.97        102.46
+VSS    North  485.36     1,513.28   17.77        22.21
 VSS    North  1,485.36   1,513.28   20.00        25.00
-VSS    North  2,485.36   1,513.28   13.46        16.83
-VSS    South  735.36     2.50       18.46        23.08
-VSS    South  2,235.36   2.50       12.59        15.74
-VSS    All                          82.56        103.20
+VSS    North  2,485.36   1,513.28   13.28        16.60
+VSS    South  735.36     2.50       18.41        23.01
+VSS    South  2,235.36   2.50       12.51        15.64
+VSS    All                          81.97        102.46
 ====== ====== ========== ========== ============ =============
 
 The measured power is that of the estimation sweep of a decoder-aided pass,
-the block's heaviest phase, at the typical corner. It is 99.2 mW, and the
-whole pass averages 92.8 mW (run R6, frozen design). The ECO's own
-whole-pass run also gives 92.8 mW (run R6). The TopVia2 arrays and the chip's
-TopMetal2 on the taps should carry these currents at 1.25 times within 70%
-of their DC limits, as the requirements ask of the supply.
+the block's heaviest phase, at the typical corner. It is 98.4 mW, and the
+whole pass averages 93.1 mW (run R9). The frozen design gives the same
+figures. The TopVia2 arrays and the chip's TopMetal2 on the taps should
+carry these currents at 1.25 times within 70% of their DC limits, as the
+requirements ask of the supply.
 
 3.2 Static IR drop
 ------------------
@@ -358,34 +300,32 @@ power, from the chip's supply to the block's cells. The block's drop and the
 chip's drop add, so the 2% is shared. Sign-off feeds the block from ideal
 sources at its taps, and static drop scales with current. The block's share
 at 1.25 times is therefore 1.25 times its measured drop, and the chip may
-drop the rest, as worked out below (run R6, frozen design).
+drop the rest, as worked out below (run R9).
 
 ====== ==================== =========================== ===========================
 Rail   Block, measured      Block at 1.25 times         Left to the chip
 ====== ==================== =========================== ===========================
-VDD    0.975% (11.7 mV)     1.25 x 0.975% = 1.219%      2% - 1.219% = 0.781% (9.4 mV)
-VSS    0.881% (10.6 mV)     1.25 x 0.881% = 1.101%      2% - 1.101% = 0.899% (10.8 mV)
+VDD    0.988% (11.9 mV)     1.25 x 0.988% = 1.235%      2% - 1.235% = 0.765% (9.2 mV)
+VSS    0.879% (10.6 mV)     1.25 x 0.879% = 1.099%      2% - 1.099% = 0.901% (10.8 mV)
 ====== ==================== =========================== ===========================
 
 The chip's drop is its drop from its supply to the taps, with both instances
 drawing 1.25 times the tap currents of section 3.1. The worst points inside
-the block lie at (1,036.56, 555.15) um on VDD, at a leaf buffer under the
-first lane's clock gate, and at (1,062.00, 552.27) um on VSS, at a delay
-buffer of the ``clk`` tree (run R6, frozen design). Note that the block's
-own sign-off limit, 1.6% at the measured power, is the whole 2% at 1.25
-times. The chip's share thus rests on the measured drop and not on that
-limit, and it shrinks whenever a later run's drop grows.
+the block lie at (1,320.72, 412.53) um on VDD and at (1,320.24, 385.95) um
+on VSS, both at buffers of the ``clk`` tree below a tap (run R9). Note that
+the block's own sign-off limit, 1.6% at the measured power, is the whole 2%
+at 1.25 times. The chip's share thus rests on the measured drop and not on
+that limit, and it shrinks whenever a later run's drop grows.
 
 3.3 Current density
 -------------------
 
 No grid segment or via inside the block is over the 56% of the DC limit
-that holds at the measured power (run R6, frozen design). The highest is a
-Metal5 strap at the north VDD tap near (2,506, 1,426) um at 37.3%, while the
-Metal1 rails reach 28.5% (VDD) and 27.2% (VSS) and the TopMetal1 straps
-26.7%. The short Metal1 links that the IR solver adds beside cell pins are
-not judged, and the largest carries 0.25 mA. On the ECO database the figures
-are the same (run R6).
+that holds at the measured power (run R9). The highest is a Metal5 strap at
+the north VDD tap near (2,506, 1,426) um at 37.4%, while the Metal1 rails
+reach 26.0% (VDD) and 35.2% (VSS) and the TopMetal1 straps 26.7%. The short
+Metal1 links that the IR solver adds beside cell pins are not judged, and
+the largest carries 0.41 mA. The frozen design gives the same figures.
 
 3.4 TopMetal2
 -------------
@@ -393,7 +333,7 @@ are the same (run R6).
 TopMetal2 is empty over the whole block. The chip draws its straps and its
 TopMetal2 fill there. On its own the block therefore misses the kit's
 minimum global TopMetal2 density (TM2.c, 25%), and sign-off lists that rule
-as open (run R6, frozen design). The rule is met at the chip, where the
+as open (run R9). The rule is met at the chip, where the
 chip's TopMetal2 over the block counts as well. Metal2 to Metal5 and
 TopMetal1 are filled by the block to their density rules.
 
@@ -418,50 +358,47 @@ uncertainty, and an ``sg13g2_buf_4`` driving each clock pin.
 4.1 Trees
 ---------
 
-Each tree starts at its clock pin as a balanced H-tree with buffers every
-250 um, and its leaves drive at most eight sinks. A clock gate with more
-than 450 registers is split into clones that sit at the centres of their
-register groups, so the trunk reaches every group and each subtree stays
-local. In run R6, whose tree is that of run R5, the decoder gate has eight
-copies, the DFT gate four and the re-encoder and sample gates two each. The
-spare flip-flops (192 on ``clk``, four on ``clk_reg``) hang on a net of
-their own behind one buffer. A flip-flop more than 300 um from its clock
-driver gets a buffer of its own, placed at the centre of the flip-flops
-within 100 um of it, and in that tree this took 95 flip-flops, most of them
-spares, behind 55 such buffers. Each of the twelve SRAM macros is clocked by
-its own clone of its gate, fed from the trunk four buffer levels above that
-gate, so the macro sees the clock ahead of its wrapper registers.
+``clk`` runs from its pin through a trunk built ahead of the tree builder,
+an H-tree of ``sg13g2_buf_16`` to 32 taps over the register band (8 x 4),
+with every tap 2,772.5 um of wire and seven buffers from the pin
+(``plan.rst``, section 10.4). Each group of registers hangs on its nearest
+tap through one cell, which is its clock gate, a clone of the gate or an
+``sg13g2_buf_1``, and the local trees below those cells are evened to the
+same number of levels. The spare flip-flops (202 on ``clk``, four on
+``clk_reg``) count as ungated registers of their tap. Each of the twelve
+SRAM macros is clocked by its own clone of its gate, fed from the trunk's
+feed above the root, so the macro sees the clock ahead of its wrapper
+registers. ``clk_reg`` clocks 84 registers beside the north pins through a
+small tree of its own.
 
 4.2 Insertion delay
 -------------------
 
-The following table gives the arrival at the block's flip-flops (9,886 on
-``clk``, 80 on ``clk_reg``) after the clock pin, on the extracted layout
-without derate (run R6, from ``scripts/clock_report.py`` on the ECO
+The following table gives the arrival at the block's flip-flops (10,030 on
+``clk``, 84 on ``clk_reg``) after the clock pin, on the extracted layout
+without derate (run R9, from ``scripts/clock_report.py`` on the ECO
 database).
 
 ====== =========== ======== ========= ======== ========
 Corner Clock       Min (ns) Mean (ns) Max (ns) Spread
 ====== =========== ======== ========= ======== ========
-Slow   ``clk``     1.945    2.217     2.638    0.693
-Slow   ``clk_reg`` 0.598    0.615     0.629    0.031
-Fast   ``clk``     0.848    0.972     1.165    0.317
-Fast   ``clk_reg`` 0.254    0.273     0.288    0.034
+Slow   ``clk``     2.012    2.212     2.467    0.455
+Slow   ``clk_reg`` 0.458    0.475     0.484    0.026
+Fast   ``clk``     0.942    1.039     1.183    0.240
+Fast   ``clk_reg`` 0.192    0.210     0.220    0.029
 ====== =========== ======== ========= ======== ========
 
 The ``clk`` tree misses the specification's targets of 0.35 ns spread and
 2.20 ns latest arrival at the slow corner, and of 0.20 ns spread at the fast
-corner, where its latest arrival meets 1.20 ns. The spread comes from the
-branch latencies. Registers under the sample gate and the decoder clone
-``gate_clone6`` arrive from 1.95 ns and those under ``gate_clone2`` up to
-2.64 ns, and the ungated trunk alone spreads 0.386 ns (slow). The SRAM clock
-pins see the clock at 0.878 to 1.578 ns (slow) and 0.371 to 0.672 ns (fast)
-(run R6). Nine macros lead their wrapper registers by at least the 0.80 ns
-target at the slow corner. The decoder's ``extrinsic1``, ``metric0`` and
-``metric1`` macros lead by 0.701, 0.775 and 0.577 ns. At the fast corner
-``extrinsic1``, ``metric1`` and ``sample2`` fall short of the 0.35 ns target
-(0.268 to 0.330 ns), while ``metric0`` meets it with 0.356 ns. The input
-hold of those macros is met all the same (run R6, frozen design).
+corner, where its latest arrival meets 1.20 ns. The trunk's east half
+reaches its taps later than the west half, because its wires detour around
+the decoder's macros (as read on run R7, ``plan.rst`` section 10.4.5), and
+the latest registers are those of the decoder's gate on tap 25 (2.429 to
+2.467 ns, slow). The SRAM clock pins see the clock
+at 0.690 to 0.949 ns (slow) and 0.323 to 0.498 ns (fast). Every macro leads
+its wrapper registers by at least the targets, 1.110 ns against 0.80 ns at
+the slow corner and 0.467 ns against 0.35 ns at the fast corner, both at
+``sample2`` (run R9).
 
 4.3 Insertion delay in the timing models
 ----------------------------------------
@@ -471,27 +408,25 @@ The Liberty models carry each tree as ``min_clock_tree_path`` and
 clock-to-output arc is referred to the clock pin with the tree included, so
 the chip's clock tree must deliver ``clk`` and ``clk_reg`` to the block's pins
 early by the insertion delay, and a clock tree tool that reads these values
-balances the block against the chip's own sinks. R6's models are written
-only after the ECO's sign-off, so the values below are those of the models
-built from run R5 (rising edge), whose tree R6 keeps.
+balances the block against the chip's own sinks. The values of the models
+of run R9 (rising edge) are given below.
 
 ====== ======================= =======================
 Corner ``clk`` min, max (ns)   ``clk_reg`` min, max (ns)
 ====== ======================= =======================
-Slow   0.623, 2.358            0.459, 0.490
-Typ    0.421, 1.544            0.295, 0.326
-Fast   0.298, 1.075            0.205, 0.237
+Slow   0.628, 2.381            0.361, 0.387
+Typ    0.419, 1.597            0.231, 0.257
+Fast   0.299, 1.140            0.160, 0.186
 ====== ======================= =======================
 
-These are the model writer's figures, and they differ from the flip-flop
-arrivals of section 4.2 for two reasons (run R5). The minimum is the
-arrival at an SRAM clock pin (``sample3`` at 0.623 ns, slow), which is
-earlier than at any flip-flop. The models are also
-written without the clock pin's driving cell, which puts every arrival about
-0.25 ns earlier on ``clk`` and 0.13 ns on ``clk_reg`` at the slow corner. With
-the driving cell kept, the database reads flip-flop arrivals of 1.916 to
-2.607 ns (slow), within about 0.03 ns of section 4.2. The chip's clock tree
-supplies its own driver, so the models' figures are the ones to balance to.
+These are the model writer's figures, and they differ from the arrivals of
+section 4.2 for two reasons. The minimum on ``clk`` lies near the arrival at
+the earliest SRAM clock pin (``reference0``, 0.690 ns at the slow corner),
+which is earlier than at any flip-flop. The models are also written without
+the clock pin's driving cell, and their maxima lie 0.086 ns (``clk``) and
+0.097 ns (``clk_reg``) below the latest flip-flop arrivals of section 4.2 at
+the slow corner. The chip's clock tree supplies its own driver, so the
+models' figures are the ones to balance to.
 
 5. Port timing
 ==============
@@ -518,35 +453,35 @@ Scan chain 7       ``scan_in[7]``, ``scan_out[7]``             ``clk_reg`` 16 of
 Every input is assumed to be driven by an ``sg13g2_buf_4`` (clocks and
 resets included), and every output to see 10 fF. The mean arrivals are
 sign-off's, taken at every register midway between its early and its late
-arrival, and are given in the next table (run R6, frozen design).
+arrival, and are given in the next table (run R9).
 
 ====== ============== ==================
 Corner ``clk`` (ns)   ``clk_reg`` (ns)
 ====== ============== ==================
-Slow   2.191          0.606
-Typ    1.399          0.389
-Fast   0.955          0.268
+Slow   2.182          0.467
+Typ    1.444          0.298
+Fast   1.019          0.204
 ====== ============== ==================
 
-The registers on port paths lie within 0.091 ns (``clk``) and 0.017 ns
-(``clk_reg``) of the mean at the slow corner in the functional mode (run R6,
-frozen design). The tightest port paths that sign-off recorded in the
-functional mode are given below (run R6, frozen design).
+The registers on port paths lie within 0.192 ns (``clk``) and 0.017 ns
+(``clk_reg``) of the mean at the slow corner in the functional mode (run R9),
+against the 0.5 and 0.6 ns that sign-off allows. The tightest port paths
+that sign-off recorded in the functional mode are given below (run R9).
 
 ================= ==================================== ============================
 Interface         Setup slack, slow (ns)               Hold slack, fast (ns)
 ================= ==================================== ============================
-Input stream      1.64 (inputs), 3.01 (``in_tready``)  0.20 (inputs), 0.18
+Input stream      1.64 (inputs), 2.96 (``in_tready``)  0.100 (inputs), 0.20
                                                        (``in_tready``)
-Output stream     0.05 (``out_tready``), 3.91          0.14 (outputs)
-                  (outputs)
-Register port     8.64 (inputs), 10.02 (outputs)       0.109 (inputs), 0.16
+Output stream     1.24 (``out_tready``), 2.25          0.28 (``out_tready``), 0.32
+                  (outputs)                            (outputs)
+Register port     7.61 (inputs), 10.08 (outputs)       0.129 (inputs), 0.15
                                                        (outputs)
 ================= ==================================== ============================
 
-The path from ``out_tready`` to the output data registers is the block's
-worst setup path (+0.053 ns at the slow corner), so ``out_tready`` has no
-margin beyond its 3.3 ns budget.
+The tightest input hold is ``in_tlast`` at the fast corner, and the tightest
+setup is from ``out_tready`` through the output slice to the output data
+registers.
 
 6. Resets
 =========
@@ -590,30 +525,30 @@ every synchronizer is bypassed, so the tester drives the resets directly.
 7. Scan
 =======
 
-Scan is full, with 9,966 scan flip-flops on eight chains (run R6), and no
+Scan is full, with 10,114 scan flip-flops on eight chains (run R9), and no
 chain mixes the clocks. Shifting needs ``test_mode`` and ``scan_en`` high and
 both clocks at 25 MHz. The chains are listed below with their lengths
-(run R6).
+(run R9).
 
 ======= ======================================== =========== ==============
 Chain   Ports                                    Clock       Length
 ======= ======================================== =========== ==============
-0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,413 each
+0 to 5  ``scan_in[0]`` to ``scan_in[5]``,         ``clk``     1,433 each
         ``scan_out[0]`` to ``scan_out[5]``
-6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,408
-7       ``scan_in[7]``, ``scan_out[7]``          ``clk_reg`` 80
+6       ``scan_in[6]``, ``scan_out[6]``          ``clk``     1,432
+7       ``scan_in[7]``, ``scan_out[7]``          ``clk_reg`` 84
 ======= ======================================== =========== ==============
 
-A full load takes 1,413 shift cycles, 56.5 us at 25 MHz. The project's shift
-simulation on the ECO netlist passed a 1,477-bit pattern through every
-chain (run R6). Sign-off has two modes, ``func`` and ``shift``, and capture
+A full load takes 1,433 shift cycles, 57.3 us at 25 MHz. The project's shift
+simulation on the ECO netlist passed a 1,497-bit pattern through every
+chain (run R9). Sign-off has two modes, ``func`` and ``shift``, and capture
 with ``test_mode`` high is not a constrained mode of its own. In functional
 use ``test_mode`` and ``scan_en`` are held at 0 and the scan inputs at a
 constant level.
 
 Every scan input meets hold with the budget's minimum delay of 0 ns. The
-tightest is ``scan_in[4]`` with 0.461 ns at the slow corner and 0.156 ns at
-the fast corner (run R6, frozen design).
+tightest is ``scan_in[0]`` with 0.374 ns at the slow corner and 0.100 ns at
+the fast corner (run R9).
 
 The timing models carry no arcs from the scan inputs, whose paths are false
 in the functional mode. Shift timing at the chip therefore uses the netlist,
@@ -642,7 +577,7 @@ block is busy, is refused and sets ``BIST_REFUSED``. While the test runs
 ``in_tready`` is low, and the test leaves the memories' contents undefined.
 The bench's self-test run passed on the ECO netlist from three random start
 states and from all ones, in the ECO's sign-off, whose gate
-simulations passed 24 of 24 (run R6). The test's power was
+simulations passed 24 of 24 (run R9). The test's power was
 not measured on its own.
 
 9. Pass-cap bit
@@ -650,10 +585,10 @@ not measured on its own.
 
 ``CONTROL`` bit 1 (``PASS_CAP``) limits every window to its first pass. It is
 added to the final database as a metal-only change on spare cells, and in
-run R6 the change is applied. It took the same ten spare cells as in run R5,
-and the bench measured the capped status word at 12,003 cycles against the
-12,500 of ``plan.rst``, section 8.3 (run R6). In the frozen design bit 1
-reads as 0 and ignores writes. With the change it behaves as follows.
+run R9 the change is applied. It took eleven spare cells, and the bench
+measured the capped status word at 12,004 cycles against the 12,500 of
+``plan.rst``, section 8.3 (run R9). In the frozen design bit 1 reads as 0
+and ignores writes. With the change it behaves as follows.
 
 ================================================== ===================================
 Behaviour                                          Where specified
@@ -672,29 +607,27 @@ the frozen design, so sections 2 and 3 hold for both. The GDS, netlists,
 timing models and parasitics of the hand-off views are those of the changed
 database.
 
-The spare cells that the change took in run R6 are listed below, each with
+The spare cells that the change took in run R9 are listed below, each with
 its distance to the logic that it joins.
 
 =================================================== =============== ========
 Spare cell                                          Cell            Distance
 =================================================== =============== ========
-``spare_g8_flop0``, now ``registers.pass_cap``      sg13g2_sdfrbp_1 5.1 um
-``spare_g57_flop0``, now ``registers.set_pass_cap`` sg13g2_sdfrbp_1 11.4 um
-``spare_g57_inv1``                                  sg13g2_inv_1    7.4 um
-``spare_g57_mux2``                                  sg13g2_mux2_1   14.9 um
-``spare_g27_nand2``                                 sg13g2_nand2_1  16.1 um
-``spare_g27_nor2``                                  sg13g2_nor2_1   19.9 um
-``spare_g27_mux2``                                  sg13g2_mux2_1   22.4 um
-``spare_g27_inv0``                                  sg13g2_inv_1    37.5 um
-``spare_g57_nor2``                                  sg13g2_nor2_1   75.5 um
-``spare_g8_mux2``                                   sg13g2_mux2_1   115.4 um
+``spare_g20_flop1``, now ``registers.pass_cap``     sg13g2_sdfrbp_1 5.4 um
+``spare_g2_flop0``, now ``registers.set_pass_cap``  sg13g2_sdfrbp_1 11.4 um
+``spare_g2_mux2``                                   sg13g2_mux2_1   17.6 um
+``spare_g97_nor2``                                  sg13g2_nor2_1   42.3 um
+``spare_g97_nand2``                                 sg13g2_nand2_1  42.5 um
+``spare_g2_nor2``                                   sg13g2_nor2_1   58.1 um
+``spare_g8_inv0``                                   sg13g2_inv_1    59.5 um
+``spare_g97_inv1``                                  sg13g2_inv_1    67.7 um
+``spare_g8_nor2``                                   sg13g2_nor2_1   71.4 um
+``spare_g97_mux2``                                  sg13g2_mux2_1   76.2 um
+``spare_g20_mux2``                                  sg13g2_mux2_1   117.2 um
 =================================================== =============== ========
 
-The script touched 24 nets and removed 16 wires before routing them. The
-router went from 195 violations to none in 13 min 52 s at 7 threads, and the
-antenna check after the route found no violation (run R6). In run R5 one
-rerouted net (``net32067``) was left at a Metal3 ratio of 417 against 200.
-The change's script now repairs such a net without diodes, by moving its
-long Metal2 and Metal3 guides two layers up and routing it again. On R6's
-database the route left no net to repair, so that step did not run, and
-the ECO's sign-off found no net over its antenna ratio (run R6).
+The script touched 28 nets and removed 19 wires before routing them. The
+router went from 343 violations to none in 19 min at 7 threads, and the
+antenna check after the route found no violation, so the script's repair of
+long guides did not run. The ECO's sign-off found no net over its antenna
+ratio (run R9).

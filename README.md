@@ -8,9 +8,9 @@ decoder. When the CRC fails it re-encodes the decoded block and estimates
 again from it, for up to three passes. It holds twelve SRAM macros and two
 element lanes.
 
-![Placed cells by unit (run R8)](runs/pusch_units.png)
+![Placed cells by unit (release 1.2, run R9)](runs/pusch_units.png)
 
-The picture shows run R8's layout with the standard cells coloured by unit
+The picture shows run R9's layout with the standard cells coloured by unit
 and the macros labelled (`scripts/unit_picture.py`): the sample and
 reference memories along the north edge, sample and LLR memories along the
 south edge, and the decoder's four memories as an island in the east half.
@@ -21,21 +21,18 @@ fill.
 
 ## Status
 
-The latest release is 1.1, commit 5add90f, built by run R6
-(`runs/r6.rst`). The main branch has moved on since. Its latest run is R8
-(`runs/r8.rst`), the layout of the RTL change that makes the register
-port and the self-test start keep their rules at any timing of a reset
-(plan 10.6, third change). A fresh clone of commit 6989629, with an empty
-`build/` and no lock to compare, built every stage to the filled GDS
-(`make fill NUM_CORES=12`, 2 h 26 min), and `make signoff NUM_CORES=14` at
-9e725bb, which changes no input of a stage, signed it off and ran the
-project's own checks on it. The pass-cap ECO on R8's netlist needed three
-fixes of its script (76fc673, 28ab3ba, 18ed471), and its first database
-was faulty. The ECO was built again by hand with the fixed script, and
-then signed off with its own configuration (`signoff/pusch_eco.toml`),
-recorded, and written out as the hand-off views (`runs/r8.rst`, sections
-8 and 10). R8 is not a release, because its `make signoff` was held and
-resumed around those hand-run steps.
+The latest release is 1.2, built by run R9 (`runs/r9.rst`): a fresh
+clone of commit 5cbb3c6, with an empty `build/` and no lock to compare, ran
+`make signoff NUM_CORES=14` once, without a restart (5 h 51 min). It built
+the frozen design to the filled GDS, signed it off, built and signed off
+the pass-cap ECO with its own configuration (`signoff/pusch_eco.toml`), ran
+the project's own checks on both and wrote the hand-off views. Release 1.2
+holds the RTL change that makes the register port and the self-test start
+keep their rules at any timing of a reset (plan 10.6, third change). R9
+reproduced run R8 (`runs/r8.rst`) byte for byte, database by database. R8
+was the first layout of that change, and its records give the fixes that
+the pass-cap ECO script needed on it (76fc673, 28ab3ba, 18ed471). Release
+1.1 (commit 5add90f, run R6) is described in `runs/r6.rst`.
 
 **The block is not signed off.** Both databases end in SIGNOFF OPEN with
 `drc` open on TM2.c alone: the frozen design with 27 checks passed, and the
@@ -59,7 +56,7 @@ pass. What is left:
 - Timing with the metal fill: sign-off's extraction leaves out fill held
   in the database, so it cannot time the GDS as drawn (a 'tool:' row,
   tried again on R8 with the same result), and `scripts/fill_timing.py`
-  stands in. On R8 it passes on both databases.
+  stands in. On R9 it passes on both databases.
 
 The RTL was frozen at commit 7316bdc. Three changes followed, each with a
 report's or a test's reason (plan 10.6): 399 registers that hold a
@@ -67,7 +64,7 @@ constant or are never read were removed; after release 1.1 the output
 stream got a register slice and the estimator's sweep a registered
 reference, with R6's timing with the fill as reason; and the register port,
 the register file and the self-test start got the reset and arbitration
-change that R8 lays out. The core is 2,970.24 x 1,485.54 um (4.412 mm2) and
+change that R8 and R9 lay out. The core is 2,970.24 x 1,485.54 um (4.412 mm2) and
 the die 3,000.96 x 1,515.78 um (4.549 mm2), the outline that 52%
 utilization gave, taken from `PUSCH_CORE_SIZE` in `flow/floorplan.mk`.
 
@@ -75,17 +72,17 @@ The pass cap (CONTROL bit 1) is specified in plan 8.3 and interface 5.2 to
 6.3, reviewed in `doc/design_review.rst` section 5, and written as a patch
 in `eco/`. The metal-only ECO (`flow/eco_pass_cap.tcl`) took ten spare cells
 on R7's database and eleven on R8's. Chip integration is described in
-`doc/integration.rst`, whose section 1.5 gives R8's figures and the clock
-tree paths of its timing models.
+`doc/integration.rst`, whose section 1.5 gives release 1.2's figures and
+the clock tree paths of its timing models.
 
-The following table compares the targets with run R8's pass-cap ECO
-database, from which the hand-off views were written. Where the frozen
+The following table compares the targets with release 1.2's pass-cap ECO
+database (run R9), from which the hand-off views were written. Where the frozen
 design differs, its figure is given too. Sign-off times the database, which
-holds no metal fill, so the timing of R8's GDS with its fill comes from
+holds no metal fill, so the timing of the GDS with its fill comes from
 `scripts/fill_timing.py`, with the fill taken as grounded (an upper bound).
 Release 1.1's figures (R6) are in `runs/r6.rst`.
 
-| Target | Limit | Measured (run R8, pass-cap ECO database) | Check |
+| Target | Limit | Measured (run R9, pass-cap ECO database) | Check |
 |---|---|---|---|
 | Core clock, setup | 8.138 ns, slack at least 0 | +0.241 ns at the slow corner, without the metal fill | `slack` |
 | Setup with the metal fill | slack at least 0 | +0.216 ns at the slow corner, fill taken as grounded | `scripts/fill_timing.py` |
@@ -117,11 +114,11 @@ script runs. The design has one level, which sign-off times flat, so no flat
 timing script is needed. The design is about twice the first planned size of
 32,000 instances (`runs/lanes.rst`).
 
-### Since release 1.1
+### Changes in release 1.2
 
-The following changes have landed since release 1.1. R7 was the first
-whole run of those up to 42fc7aa, and R8 is the run of those up to 9e725bb,
-with its pass-cap ECO built with the ECO script of 18ed471.
+Release 1.2 holds the following changes over release 1.1. R7 was the
+first whole run of those up to 42fc7aa, R8 the first layout of them all,
+and R9 the run of record.
 
 - Timing with the metal fill (`scripts/fill_timing.py`, plan 10.5.2) runs
   in `make signoff` on both designs. It times every endpoint in both modes
