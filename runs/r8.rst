@@ -19,8 +19,8 @@ the ECO script (section 8). The script was fixed (76fc673), the ECO was
 built again by hand beside the frozen design's sign-off, and ``make
 signoff`` then went on to the ECO's sign-off. That found the ECO database
 faulty, and the run was stopped before the ECO's record and the views. The
-ECO was built again with a further fix of the script, and in a later
-session signed off, recorded and written out as views from the same clone.
+ECO was built again with a further fix of the script, and later signed
+off, recorded and written out as views from the same clone.
 
 The frozen design's sign-off gives SIGNOFF OPEN with 27 checks passed and
 ``drc`` open on TM2.c alone. Setup and hold are met in both modes at every
@@ -298,8 +298,8 @@ gatesim,equiv,electrical``, 14 threads, 8 minutes) then passed on it:
 database, under which nothing failed any more, so the three rows were
 removed.
 
-In a later session the clone, moved to 5cbb3c6 (documents and pending rows
-only), ran ``make eco-sign ECO_JOBS=14`` on this database from 21:06 to
+Later the clone, moved to 5cbb3c6 (documents and pending rows only),
+ran ``make eco-sign ECO_JOBS=14`` on this database from 21:06 to
 22:34 UTC, then ``make eco-record`` and ``make views``. The ECO's sign-off
 gave SIGNOFF OPEN with 28 checks passed and ``drc`` open on TM2.c alone:
 
