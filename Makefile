@@ -48,8 +48,10 @@ DETAIL_INPUTS    = $(STAMPS)/place.done
 CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_fanout.tcl \
                    flow/rebuffer_chains.tcl $(SDC_FILES)
 GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl flow/rebuffer_chains.tcl
-ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl
-ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl flow/rebuffer_chains.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl \
+                   flow/route_diodes.tcl flow/macro_diodes.tcl flow/setup.tcl
+ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl flow/rebuffer_chains.tcl \
+                   flow/macro_diodes.tcl
 FINAL_INPUTS     = $(STAMPS)/eco.done flow/names.tcl
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py scripts/keep_away.py \
                    constraints/func.sdc constraints/shift.sdc $(SDC_FILES)
@@ -149,15 +151,21 @@ CLOCK_LIMITS  := --min-lead-slow 0.80 --min-lead-fast 0.35 --max-skew-slow 0.35 
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The ECO is built beside the frozen design's sign-off, each with half the
-# cores, and signed off after it. On run R6 the two sign-offs side by side
+# cores, and signed off after it. The frozen GDS's strict antenna check
+# follows the ECO build on its half. On run R6 the two sign-offs side by side
 # ran out of memory on a 47 GB machine, where the ECO's sign-off process held
 # 12 GB when it was stopped. The hand-off views follow from the ECO database.
+STRICT_ANTENNA_BASE = $(PYTHON_EXE) scripts/antenna_strict.py --gds $(RESULTS)/6_final.gds \
+    --odb $(RESULTS)/6_final.odb --out build/antenna_strict/base
 BASE_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 SIDE_JOBS = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
 signoff: $(STAMPS)/fill.done
 	status=0; \
-	$(MAKE) --no-print-directory eco-build ECO_JOBS=$(SIDE_JOBS) > build/eco_build.log 2>&1 & eco=$$!; \
+	{ side=0; \
+	  $(MAKE) --no-print-directory eco-build ECO_JOBS=$(SIDE_JOBS) || side=1; \
+	  $(STRICT_ANTENNA_BASE) --threads $(SIDE_JOBS) || side=1; \
+	  exit $$side; } > build/eco_build.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory base-signoff NUM_CORES=$(BASE_JOBS) || status=1; \
 	wait $$eco || status=1; \
 	cat build/eco_build.log; \
@@ -187,13 +195,21 @@ base-signoff: $(STAMPS)/fill.done
 	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.odb runs/pusch_units.png || status=1; \
 	exit $$status
 
-.PHONY: scan-sim reset-sim clock-report
+.PHONY: scan-sim reset-sim clock-report antenna-strict antenna-selftest
 
 scan-sim: $(STAMPS)/final.done
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work build/sims/scan_shift
 
 reset-sim: $(STAMPS)/final.done
 	$(PYTHON) scripts/reset_sim.py --netlist $(FINAL_NETLIST) --work build/sims/reset
+
+# Antenna ratios on the stream, counting a diode or driver only from the metal
+# that joins it, and the check's own test on three small layouts
+antenna-strict: $(STAMPS)/fill.done
+	$(STRICT_ANTENNA_BASE) --threads $(NUM_CORES)
+
+antenna-selftest:
+	$(PYTHON_EXE) scripts/antenna_strict.py --selftest --threads 2 --out build/antenna_strict/selftest
 
 clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(RESULTS)/4_cts.sdc \
@@ -216,6 +232,7 @@ ci:
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory random-start || status=1; \
 	$(MAKE) --no-print-directory port-reset-sim || status=1; \
+	$(MAKE) --no-print-directory antenna-selftest || status=1; \
 	if $(MAKE) --no-print-directory place; then \
 	    $(MAKE) --no-print-directory early || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan || status=1; \

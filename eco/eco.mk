@@ -105,6 +105,8 @@ eco-checks:
 	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density/eco || status=1; \
 	$(PYTHON) scripts/fill_timing.py --odb $(ECO_RESULTS)/6_final.odb --gds $(ECO_RESULTS)/6_final.gds \
 	    --root $(ECO_TREE) --jobs 4 --out build/fill_timing/eco || status=1; \
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ECO_RESULTS)/6_final.gds --odb $(ECO_RESULTS)/6_final.odb \
+	    --threads $(ECO_JOBS) --out build/antenna_strict/eco || status=1; \
 	exit $$status
 
 # Run once both sign-offs have recorded.

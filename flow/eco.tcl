@@ -110,6 +110,11 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
+# A repair that split or rebuffered a net of an SRAM can leave a pin without
+# its diode, which is added again here (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+pusch::macro_diodes SRAM_DIODE
+
 # ------------------------------------------------------------------------------
 # Touched nets
 # ------------------------------------------------------------------------------
@@ -181,6 +186,7 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: [buffer_electrical $misses] buffers inserted"
   detailed_placement
   check_placement -verbose
+  pusch::macro_diodes SRAM_DIODE
   puts "ECO: electrical round $round, [remove_wires [touched_nets]] wires removed"
   global_route -end_incremental
 
