@@ -151,24 +151,28 @@ CLOCK_LIMITS  := --min-lead-slow 0.80 --min-lead-fast 0.35 --max-skew-slow 0.35 
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The ECO is built beside the frozen design's sign-off, each with half the
-# cores, and signed off after it. The frozen GDS's strict antenna check
-# follows the ECO build on its half. On run R6 the two sign-offs side by side
+# cores, and signed off after it. On run R6 the two sign-offs side by side
 # ran out of memory on a 47 GB machine, where the ECO's sign-off process held
 # 12 GB when it was stopped. The hand-off views follow from the ECO database.
-STRICT_ANTENNA_BASE = $(PYTHON_EXE) scripts/antenna_strict.py --gds $(RESULTS)/6_final.gds \
+# The strict antenna check of each GDS runs beside them on two threads, and
+# the ECO's sign-off then takes its result (--reuse, by content).
+STRICT_ANTENNA = $(PYTHON_EXE) scripts/antenna_strict.py
+STRICT_ANTENNA_BASE = $(STRICT_ANTENNA) --gds $(RESULTS)/6_final.gds \
     --odb $(RESULTS)/6_final.odb --out build/antenna_strict/base
 BASE_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 SIDE_JOBS = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
 signoff: $(STAMPS)/fill.done
 	status=0; \
+	$(STRICT_ANTENNA_BASE) --threads 2 > build/antenna_strict_base.log 2>&1 & strict=$$!; \
 	{ side=0; \
 	  $(MAKE) --no-print-directory eco-build ECO_JOBS=$(SIDE_JOBS) || side=1; \
-	  $(STRICT_ANTENNA_BASE) --threads $(SIDE_JOBS) || side=1; \
+	  $(STRICT_ANTENNA_ECO) --threads 2 || side=1; \
 	  exit $$side; } > build/eco_build.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory base-signoff NUM_CORES=$(BASE_JOBS) || status=1; \
 	wait $$eco || status=1; \
-	cat build/eco_build.log; \
+	wait $$strict || status=1; \
+	cat build/eco_build.log build/antenna_strict_base.log; \
 	$(MAKE) --no-print-directory eco-sign ECO_JOBS=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco-record || status=1; \
 	$(MAKE) --no-print-directory views NUM_CORES=$(NUM_CORES) || status=1; \

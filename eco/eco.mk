@@ -71,6 +71,8 @@ eco-final: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 ECO_SIGNOFF := build/signoff/pusch_eco
 ECO_NETLIST := $(ECO_RESULTS)/6_final.v
 ECO_JOBS    ?= $(NUM_CORES)
+STRICT_ANTENNA_ECO = $(STRICT_ANTENNA) --gds $(ECO_RESULTS)/6_final.gds \
+    --odb $(ECO_RESULTS)/6_final.odb --out build/antenna_strict/eco
 
 .PHONY: eco-build eco-signoff eco-sign eco-checks eco-record
 
@@ -105,8 +107,7 @@ eco-checks:
 	    --lef $(TECH_LEF) --limit-pct 56 --out build/current_density/eco || status=1; \
 	$(PYTHON) scripts/fill_timing.py --odb $(ECO_RESULTS)/6_final.odb --gds $(ECO_RESULTS)/6_final.gds \
 	    --root $(ECO_TREE) --jobs 4 --out build/fill_timing/eco || status=1; \
-	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ECO_RESULTS)/6_final.gds --odb $(ECO_RESULTS)/6_final.odb \
-	    --threads $(ECO_JOBS) --out build/antenna_strict/eco || status=1; \
+	$(STRICT_ANTENNA_ECO) --threads $(ECO_JOBS) --reuse || status=1; \
 	exit $$status
 
 # Run once both sign-offs have recorded.

@@ -19,7 +19,10 @@ output folder from the kit's deck, therefore
 
 The GDS holds the SRAMs' own wiring and gates, which the flow's check_antennas
 does not see. With --odb, each marker is named by the instance it lies in and
-that instance's input nets. Exits with 1 on any marker, on a deck that no
+that instance's input nets. With --reuse, a result already in the output
+folder for the same GDS, top cell, kit deck and script (by MD5) is taken
+instead of
+a new run. Exits with 1 on any marker, on a deck that no
 longer takes the edits, on a failed or timed-out KLayout run, and on a report
 that cannot be read.
 
@@ -30,6 +33,7 @@ the diode joined only through Metal5 (which must fail Ant.b_Metal4, where
 the kit's deck counts the diode)."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -195,11 +199,48 @@ def name_markers(markers, odb, out_dir):
     return [found.get(index, "(not named)") for index in range(len(markers))]
 
 
-def check(gds, top, out_dir, threads, timeout, odb=None):
+def digest(path):
+    md5 = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            md5.update(block)
+    return md5.hexdigest()
+
+
+def result_key(gds, top):
+    return "Key: %s %s %s %s" % (digest(gds), top, digest(os.path.join(DECK_DIR, "antenna.drc")),
+                                 digest(os.path.abspath(__file__)))
+
+
+def reused(gds, top, out_dir):
+    """The marker count of an earlier run on the same GDS, top, kit deck and
+    script, or None."""
+    summary = os.path.join(out_dir, "summary.txt")
+    if not os.path.exists(summary):
+        return None
+    text = open(summary).read()
+    deck = os.path.join(out_dir, "strict_antenna.drc")
+    key = result_key(gds, top)
+    match = re.search(r"^Markers: (\d+)$", text, re.M)
+    if key not in text.splitlines() or not match or not os.path.exists(deck):
+        return None
+    print("antenna_strict: the result in %s is of this GDS and deck" % summary)
+    print(text.rstrip()[:4000])
+    return int(match.group(1))
+
+
+def check(gds, top, out_dir, threads, timeout, odb=None, reuse=False):
     # KLayout takes a relative report path from the layout's folder.
     gds = os.path.abspath(gds)
     out_dir = os.path.abspath(out_dir)
     os.makedirs(out_dir, exist_ok=True)
+    if reuse:
+        earlier = reused(gds, top, out_dir)
+        if earlier is not None:
+            return earlier
+    summary = os.path.join(out_dir, "summary.txt")
+    if os.path.exists(summary):
+        os.remove(summary)
     deck = strict_deck(out_dir)
     report = os.path.join(out_dir, "antenna_strict.lyrdb")
     if os.path.exists(report):
@@ -211,6 +252,7 @@ def check(gds, top, out_dir, threads, timeout, odb=None):
     for marker in markers:
         counts[marker[0]] = counts.get(marker[0], 0) + 1
     lines = ["Strict antenna check of %s (top %s)" % (gds, top),
+             result_key(gds, top),
              "Markers: %d" % len(markers)]
     for rule in sorted(counts):
         lines.append("  %-16s %d" % (rule, counts[rule]))
@@ -218,7 +260,6 @@ def check(gds, top, out_dir, threads, timeout, odb=None):
         rule, description, x0, y0, x1, y1, ratio = marker
         figure = "ratio %.1f" % ratio if ratio is not None else "no ratio"
         lines.append("%s %s, gate at (%.3f, %.3f)-(%.3f, %.3f) %s" % (rule, figure, x0, y0, x1, y1, name))
-    summary = os.path.join(out_dir, "summary.txt")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[:60]))
@@ -305,6 +346,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take the result in --out where it is of the same GDS, top, kit deck and script")
     args = parser.parse_args()
     if args.selftest:
         sys.exit(selftest(args.out, args.threads, args.timeout))
@@ -312,7 +355,7 @@ def main():
         fail("no GDS %s" % args.gds)
     if args.odb and not os.path.exists(args.odb):
         fail("no database %s" % args.odb)
-    markers = check(args.gds, args.top, args.out, args.threads, args.timeout, args.odb)
+    markers = check(args.gds, args.top, args.out, args.threads, args.timeout, args.odb, args.reuse)
     if markers:
         print("antenna_strict: FAIL: %d markers (%s)" % (markers, os.path.join(args.out, "summary.txt")))
         sys.exit(1)
