@@ -965,6 +965,37 @@ conservation to share out. On run R7 the fill took 0.016 ns from the worst
 setup path (+0.049 to +0.032 ns, ``func``, slow corner) and gave hold
 0.004 ns (+0.075 to +0.079 ns, fast corner).
 
+10.5.3 Antennas
+~~~~~~~~~~~~~~~
+
+The antenna rule holds the metal connected to a gate, summed over the
+layers made so far, to 200 times the gate area. A diode or a driver's
+diffusion discharges the gate only once the metal that joins it to the gate
+exists, so it counts only from that layer up. The router's
+``repair_antennas`` and sign-off's antenna check judge an SRAM pin by the
+areas in its LEF, not by the wiring and gates that its GDS holds behind the
+pin, and the kit's KLayout antenna deck counts a diode however high the
+metal that joins it. The design therefore takes two measures.
+
+- Every SRAM input gets an ``sg13g2_antennanp`` of its own on the first row
+  past the halo in front of the pin, and so does every standard-cell input
+  that an SRAM output drives, since that net's driver joins only at the
+  SRAM's pin (``flow/macro_diodes.tcl``). They are placed before global
+  routing by ``detailed_placement -incremental``. Each diode names its pin
+  in a database property. After the timing repair on extracted parasitics,
+  and after each round of electrical buffering, the procedure runs again
+  and adds a diode to any pin that a new buffer put on a new net. Other
+  nets are repaired by ``repair_antennas`` with a margin of 20% after global
+  routing, and again after each reroute of the repair stage.
+- ``scripts/antenna_strict.py`` runs the kit's antenna deck on each final
+  GDS in a stricter form. It judges every net by the limit without a diode,
+  and it counts a layer only while no diode larger than 0.16 um2 is joined
+  to the gate through that layer and the ones below. It fails on any
+  marker. ``make antenna-selftest`` checks it on three small layouts. An
+  inverter whose input carries 100 um2 of Metal4 fails (ratio 415.6), and
+  passes with a diode joined on Metal2. With the diode joined only through
+  Metal5 it fails, where the kit's deck finds nothing.
+
 10.6 RTL freeze
 ---------------
 

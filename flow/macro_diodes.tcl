@@ -3,14 +3,13 @@
 # Antenna diodes beside the SRAMs' inputs and beside each gate that an SRAM
 # drives
 # ==============================================================================
-# The flow's antenna check reads an SRAM pin's gate and metal areas from its
-# LEF, but not the SRAM's own wiring behind the pin, which takes up to 41% of
-# the limit, and it counts a driver wherever it joins the net. In the GDS a
-# driver or diode protects a gate only from the metal layer that joins it.
-# So every SRAM input gets a diode of its
-# own next to the pin, just outside the halo, and so does every input pin of
-# a standard cell on a net that an SRAM output drives, whose driver joins
-# only at the SRAM's pin.
+# The flow's antenna check judges an SRAM pin by the gate and metal areas of
+# its LEF, not by the wiring and gates that the SRAM's GDS holds behind the
+# pin. In the GDS a driver or diode protects a gate only from the metal layer
+# that joins it. So every SRAM input gets a diode of its own next to the
+# pin, just outside the halo, and so does every input pin of a standard cell
+# on a net that an SRAM output drives, whose driver joins only at the SRAM's
+# pin.
 #
 # pusch::macro_diodes adds the diodes that are missing and places them on
 # the nearest free sites, moving other cells as little as it can. A diode
