@@ -105,14 +105,19 @@ foreach object $::kept_from_repair {
 # after the timing repair on the extracted parasitics. Global-route
 # estimates need a route to every pin, which the guides of a routed
 # database do not always give (RSZ-0074).
+# The diodes leave their nets meanwhile, because the resizer counts them
+# toward their driver's fanout limit, which sign-off applies without them.
+source flow/diode_moves.tcl
+set lifted [pusch::lift_diodes]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+pusch::drop_diodes $lifted
 detailed_placement
 check_placement -verbose
 
-# A repair that split or rebuffered a net of an SRAM can leave a pin without
-# its diode, which is added again here (flow/macro_diodes.tcl).
-source flow/macro_diodes.tcl
+# A repair that put an SRAM pin on a new net takes its diode along, and a
+# pin left without one gets a new diode (flow/macro_diodes.tcl).
+pusch::follow_pins
 pusch::macro_diodes SRAM_DIODE
 
 # ------------------------------------------------------------------------------
@@ -186,6 +191,7 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: [buffer_electrical $misses] buffers inserted"
   detailed_placement
   check_placement -verbose
+  pusch::follow_pins
   pusch::macro_diodes SRAM_DIODE
   puts "ECO: electrical round $round, [remove_wires [touched_nets]] wires removed"
   global_route -end_incremental
