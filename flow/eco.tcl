@@ -11,6 +11,7 @@ set objects $::env(OBJECTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 source flow/route_lib.tcl
+set ::route_eco_reroute_all 1
 
 read_extracted_apart 5_route.odb 5_route.sdc $objects/eco_routed
 report_state "routed"

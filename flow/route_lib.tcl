@@ -100,8 +100,28 @@ proc misread_wires {} {
 # Any wire that the router still refuses (DRT-1010) names a net whose wire is
 # removed before the routing starts again, at most three times. A pin without
 # access (DRT-1231), which can appear on a net that was not touched, takes the
-# wires of every net of its cell.
+# wires of every net of its cell. Where ::route_eco_reroute_all is set, a
+# fourth failure removes every signal wire and routes all nets from their
+# guides, which computes the access of every pin afresh.
 proc route_eco {args} {
+  if {[info exists ::route_eco_reroute_all] && $::route_eco_reroute_all} {
+    if {![catch {route_eco_attempts {*}$args} message]} {
+      return
+    }
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+    puts "ECO: routing failed three times ($message), [remove_wires $names] signal wires removed to route every net"
+    detailed_route {*}$args
+    return
+  }
+  route_eco_attempts {*}$args
+}
+
+proc route_eco_attempts {args} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
