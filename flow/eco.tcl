@@ -149,8 +149,10 @@ proc touched_nets {} {
   return [lsort -unique $touched]
 }
 
-set touched [touched_nets]
-puts "ECO: [llength $touched] nets touched, [remove_wires $touched] wires removed"
+# Every net whose diode was lifted loses its wire too, because the detailed
+# router started from over 100,000 violations where those wires were kept.
+set touched [lsort -unique [concat [touched_nets] [lmap entry $lifted {lindex $entry 1}]]]
+puts "ECO: [llength $touched] nets touched or lifted, [remove_wires $touched] wires removed"
 set misread [misread_wires]
 puts "ECO: [remove_wires $misread] wires that the router would misread removed"
 global_route -end_incremental
