@@ -4,41 +4,39 @@
 # ==============================================================================
 source flow/macro_diodes.tcl
 
-# The resizer counts a diode toward a driver's fanout, while sign-off's
-# fanout limit leaves diodes out, so diodes leave their nets while
-# repair_design runs. Returns each lifted diode with its net's name.
-proc pusch::lift_diodes {} {
-    set lifted {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_diode $inst]} continue
-        set iterm [$inst findITerm A]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend lifted [list [$inst getName] [$net getName]]
-        $iterm disconnect
+# The resizer counts a diode toward its driver's fanout, while sign-off's
+# fanout limit leaves diodes out. Nets whose loads other than diodes are
+# within the limit, and which only their diodes take over it, are set
+# dont_touch and returned, so that repair_design leaves them as they are.
+# A net that is already dont_touch stays so.
+proc pusch::hold_diode_nets {limit} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[is_diode [$iterm getInst]]} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        incr loads [llength [lsearch -all -inline [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+        if {$diodes > 0 && $loads <= $limit && $loads + $diodes > $limit && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
     }
-    puts "Diodes: [llength $lifted] taken off their nets"
-    return $lifted
+    puts "Diodes: [llength $held] nets over the fanout limit of $limit only by their diodes, kept from repair_design"
+    return $held
 }
 
-# Puts lifted diodes back. A diode added for a pin joins that pin's net as
-# it is now, and any other diode its own net, or is removed with that net.
-proc pusch::drop_diodes {lifted} {
-    set block [ord::get_db_block]
-    set removed 0
-    foreach entry $lifted {
-        lassign $entry name net_name
-        set inst [$block findInst $name]
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            odb::dbInst_destroy $inst
-            incr removed
-            continue
-        }
-        [$inst findITerm A] connect $net
+proc pusch::release_diode_nets {held} {
+    foreach net $held {
+        $net setDoNotTouch 0
     }
-    puts "Diodes: [expr {[llength $lifted] - $removed}] put back, $removed removed with their nets"
-    follow_pins
 }
 
 # A diode added for a pin moves to the pin's net where a repair put the pin

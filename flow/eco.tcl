@@ -106,13 +106,14 @@ foreach object $::kept_from_repair {
 # after the timing repair on the extracted parasitics. Global-route
 # estimates need a route to every pin, which the guides of a routed
 # database do not always give (RSZ-0074).
-# The diodes leave their nets meanwhile, because the resizer counts them
-# toward their driver's fanout limit, which sign-off applies without them.
+# The resizer counts a diode toward its driver's fanout limit, which
+# sign-off applies without diodes, so a net that only its diodes take over
+# the limit is kept from this repair.
 source flow/diode_moves.tcl
-set lifted [pusch::lift_diodes]
+set held [pusch::hold_diode_nets 8]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-pusch::drop_diodes $lifted
+pusch::release_diode_nets $held
 detailed_placement
 check_placement -verbose
 
@@ -149,10 +150,8 @@ proc touched_nets {} {
   return [lsort -unique $touched]
 }
 
-# Every net whose diode was lifted loses its wire too, because the detailed
-# router started from over 100,000 violations where those wires were kept.
-set touched [lsort -unique [concat [touched_nets] [lmap entry $lifted {lindex $entry 1}]]]
-puts "ECO: [llength $touched] nets touched or lifted, [remove_wires $touched] wires removed"
+set touched [touched_nets]
+puts "ECO: [llength $touched] nets touched, [remove_wires $touched] wires removed"
 set misread [misread_wires]
 puts "ECO: [remove_wires $misread] wires that the router would misread removed"
 global_route -end_incremental
