@@ -28,7 +28,10 @@ the same figures within 0.02 ns, except hold at the fast corner (+0.093 ns
 against +0.098 ns).
 
 Run R9 rebuilt every database of run R8 byte for byte, so figures of R8's
-records hold for R9 as well. Every open item stands in ``signoff/pending``,
+records hold for R9 as well. The later layout of run R10 (``runs/r10.rst``),
+which adds an antenna diode beside every SRAM input and every gate that an
+SRAM drives, is not described here, because it has not been signed off
+whole and is not a release. Every open item stands in ``signoff/pending``,
 and section 1.4 lists those that reach the chip.
 
 1.1 Outline

@@ -983,10 +983,14 @@ metal that joins it. The design therefore takes two measures.
   SRAM's pin (``flow/macro_diodes.tcl``). They are placed before global
   routing by ``detailed_placement -incremental``. Each diode names its pin
   in a database property. After the timing repair on extracted parasitics,
-  and after each round of electrical buffering, the procedure runs again
-  and adds a diode to any pin that a new buffer put on a new net. Other
-  nets are repaired by ``repair_antennas`` with a margin of 20% after global
-  routing, and again after each reroute of the repair stage.
+  and after each round of electrical buffering, a diode moves onto its
+  pin's net where a new buffer put the pin on a new net, and a pin left
+  without one gets a new diode (``flow/diode_moves.tcl``). The resizer
+  counts a diode toward its driver's fanout limit of eight, which sign-off
+  applies without diodes, so the nets that only their diodes take over the
+  limit are kept from ``repair_design``. Other nets are repaired by
+  ``repair_antennas`` with a margin of 20% after global routing, and again
+  after each reroute of the repair stage.
 - ``scripts/antenna_strict.py`` runs the kit's antenna deck on each final
   GDS in a stricter form. It judges every net by the limit without a diode,
   and it counts a layer only while no diode larger than 0.16 um2 is joined

@@ -42,6 +42,8 @@ R8   reset and arbitration change,     GDS, ECO         +0.241    0         +0.0
      fixed fill, spares over the core
 R9   as R8, whole ``make signoff``,    GDS, ECO, views  +0.241    0         +0.093 0          0     2970 x 1486, 1.39 mm2
      release 1.2
+R10  as R9, diodes at the SRAMs,       GDS (sign-off    +0.215    0         +0.097 0          0     2970 x 1486, --
+     strict antenna check              running)
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
@@ -52,9 +54,10 @@ R4c, ``r5.rst`` run R5, the run of release 1.0, with its trials R5a and R5b,
 ``r6.rst`` run R6, the run of release 1.1, ``t2.rst`` the trials T1
 and T2 of the changes after it, ``r7.rst`` run R7, the first whole run
 of those changes, which is not a release, ``r8.rst`` run R8, the
-layout of the reset and arbitration change of plan 10.6, and ``r9.rst``
-run R9, the run of release 1.2, which reproduced R8's databases. T2's slack comes from sign-off's timing
+layout of the reset and arbitration change of plan 10.6, ``r9.rst``
+run R9, the run of release 1.2, which reproduced R8's databases, and
+``r10.rst`` run R10, the first layout with diodes at the SRAMs. T2's slack comes from sign-off's timing
 checks alone, with 38 trunk nets of its clock tree only partly extracted
 (``t2.rst``, section 3). Cell area is the
 standard-cell area after placement (P1 to P6) or after routing, before
-decap and fill (R1 to R9).
+decap and fill (R1 to R9), and not measured on R10.

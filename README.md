@@ -34,6 +34,22 @@ was the first layout of that change, and its records give the fixes that
 the pass-cap ECO script needed on it (76fc673, 28ab3ba, 18ed471). Release
 1.1 (commit 5add90f, run R6) is described in `runs/r6.rst`.
 
+Since release 1.2, every SRAM input and every gate that an SRAM output
+drives has an antenna diode of its own, and `scripts/antenna_strict.py`
+checks each filled GDS with the kit's antenna deck in a stricter form,
+which counts a diode or a driver only from the metal layer that joins it
+(plan 10.5.3). The flow's `check_antennas` and sign-off's `antenna` check
+judge an SRAM pin by its LEF and do not see the SRAM's own wiring. Run R10
+(`runs/r10.rst`) is the first layout of that change. Its frozen design's sign-off (7 threads, still running at this
+commit) had passed 26 checks, drc and mutants not yet reported, among them
+slack (setup +0.215 ns at the slow corner, hold +0.097 ns at the fast
+corner), electrical, antenna, routing, LVS, IR drop and the gate
+simulations. The strict antenna check on its filled GDS finds no SRAM pin
+and no gate that an SRAM drives over the limit, but two nets of standard
+cells, at ratios of 216.8 and 200.8 against 200 (a listed miss). The
+pass-cap ECO of R10 was being built, and its sign-off and the views had
+not run. R10 is not a release, and the table below gives release 1.2's figures.
+
 **The block is not signed off.** Both databases end in SIGNOFF OPEN with
 `drc` open on TM2.c alone: the frozen design with 27 checks passed, and the
 pass-cap ECO database with 28. Setup and hold are met in both modes at
@@ -53,6 +69,11 @@ pass. What is left:
   databases. The trunk's east half reaches its taps up to 0.27 ns after the
   west half, because its branches route around the decoder's macros (R7's
   reading, plan 10.4.5).
+- The strict antenna check (`scripts/antenna_strict.py`) on R10's filled
+  GDS: the input of `place30852` on `turbo_decoder.extrinsic0.bist_addr_q[8]`
+  at a ratio of 216.8 from Metal2 up, and a gate of
+  `llr_store.llr0.din_q[18]` at 200.8 from Metal4 up, against 200. Both nets
+  pass the flow's `check_antennas` and sign-off's `antenna` check.
 - Timing with the metal fill: sign-off's extraction leaves out fill held
   in the database, so it cannot time the GDS as drawn (a 'tool:' row,
   tried again on R8 with the same result), and `scripts/fill_timing.py`
@@ -190,10 +211,11 @@ and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, sign-off lock to mutants, the bench from random power-up states, the timed simulation of the register port's resets, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
+| `make ci` | Model tests, sign-off lock to mutants, the bench from random power-up states, the timed simulation of the register port's resets, the strict antenna check's self-test, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
 | `make place`, `make cts`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
-| `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), and after it signed off with its own checks (`eco-sign`); then the hand-off views |
-| `make scan-sim`, `make reset-sim`, `make clock-report` | One own check at a time |
+| `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), the strict antenna check runs on both GDS, and the ECO is then signed off with its own checks (`eco-sign`); then the hand-off views |
+| `make scan-sim`, `make reset-sim`, `make clock-report`, `make antenna-strict` | One own check at a time |
+| `make antenna-selftest` | The strict antenna check on three small layouts, one of which must pass and two fail (`scripts/antenna_strict.py --selftest`) |
 | `make random-start` | The bench's early and workload runs from eight random power-up states each, with the design's assertions on (`scripts/random_start_bench.py`) |
 | `make port-reset-sim` | Timed gate simulation of the register port, its register file and the reset synchronizers, with each reset landing at 48 points of a clock cycle (`scripts/port_reset_sim.py`) |
 | `make views` | Hand-off views of the ECO database into `build/views` (GDS, netlists, LEF, Liberty and SPEF at each corner, SDC, reports), after `make signoff` |
