@@ -145,33 +145,44 @@ first electrical round buffered 221 of them (40 on the first repair stage).
 ================================
 
 ``make signoff NUM_CORES=14`` started the frozen design's sign-off at 7
-threads at 05:21 UTC, beside the ECO build and the strict antenna check.
-This record was written while it ran. The 26 checks that had reported by
-then all passed, and drc and mutants had not reported:
+threads at 05:21 UTC, beside the ECO build and the strict antenna checks.
+It ended at 06:36 UTC in SIGNOFF OPEN with ``drc`` open on TM2.c alone, the
+rule that the pending row names:
 
 .. code-block:: text
 
    PASS  antenna      1 of 1 items passed, 125 s
    PASS  electrical   19 of 19 items passed, 266 s
    PASS  slack        39 of 39 items passed, 268 s
-   PASS  clocks       16 of 16 items passed, 523 s
    PASS  lvs          13 of 13 items passed, 1638 s
    PASS  routing      6 of 6 items passed, 1733 s
    PASS  gatesim      24 of 24 items passed, 1735 s
-   PASS  equiv        6 of 6 items passed, 1784 s
-   PASS  ir           2 of 2 items passed, 1937 s
-   PASS  rtl          7 of 7 items passed, 2136 s
+   OPEN  drc          3 of 4 items passed, 4462 s
+   SIGNOFF OPEN pusch (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-The worst slacks that sign-off's timing recorded are given below (ns),
-with R9's for comparison.
+The main figures are compared with R9's below.
 
-====== ======================= ============ ============
-Mode   Check                   R9           R10
-====== ======================= ============ ============
-func   setup, slow             +0.241       +0.215
-func   hold, fast              +0.098       +0.097
-shift  hold, fast              +0.093       +0.097
-====== ======================= ============ ============
+=================================== ========================== ==========================
+Figure                              R9                         R10
+=================================== ========================== ==========================
+Setup slack, func, slow             +0.241 ns                  +0.215 ns
+Hold slack, fast                    +0.093 ns                  +0.097 ns
+Setup and hold with the fill        +0.216 and +0.100 ns       +0.146 and +0.097 ns
+IR drop (worst rail)                0.988%                     0.989%
+Power, sweep and whole pass         98.4 and 93.1 mW           98.5 and 93.2 mW
+Cell area                           1,386,189 um2              1,406,287 um2
+Wire length                         4,802,058 um               4,821,425 um
+Clock skew and insertion, slow      0.455 and 2.467 ns         0.494 and 2.457 ns
+Clock skew, fast                    0.240 ns                   0.265 ns
+Current density, worst              Metal5 37.4%               Metal5 37.3%
+=================================== ========================== ==========================
+
+The project's own checks on the frozen design: ``check_floorplan.py`` 9 of
+9 (spares 924 cells, 1.05%, farthest cell 133 um), scan shift through all
+8 chains (10,114 flops), reset, current density and timing with the fill
+(``scripts/fill_timing.py``, 233 s) pass. The clock report fails, as on
+R9, with skew 0.494 ns (slow) and 0.265 ns (fast) and insertion delay
+2.457 ns (slow), and the strict antenna check fails (section 6).
 
 6. Strict antenna check
 =======================
@@ -201,7 +212,7 @@ sign-off's ``antenna`` check. They stay a miss of the check, listed in
 7. Open
 =======
 
-- The rest of the frozen design's sign-off, the ECO of R10, its sign-off,
+- The ECO of R10 was built beside the frozen sign-off, but its sign-off,
   its strict antenna check and the views had not finished when this record
   was written.
 - The two nets of section 6 need a diode at their gates. A repair from the

@@ -42,8 +42,8 @@ R8   reset and arbitration change,     GDS, ECO         +0.241    0         +0.0
      fixed fill, spares over the core
 R9   as R8, whole ``make signoff``,    GDS, ECO, views  +0.241    0         +0.093 0          0     2970 x 1486, 1.39 mm2
      release 1.2
-R10  as R9, diodes at the SRAMs,       GDS (sign-off    +0.215    0         +0.097 0          0     2970 x 1486, --
-     strict antenna check              running)
+R10  as R9, diodes at the SRAMs,       GDS              +0.215    0         +0.097 0          0     2970 x 1486, 1.41 mm2
+     strict antenna check
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
@@ -60,4 +60,4 @@ run R9, the run of release 1.2, which reproduced R8's databases, and
 checks alone, with 38 trunk nets of its clock tree only partly extracted
 (``t2.rst``, section 3). Cell area is the
 standard-cell area after placement (P1 to P6) or after routing, before
-decap and fill (R1 to R9), and not measured on R10.
+decap and fill (R1 to R10).

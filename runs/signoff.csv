@@ -5,19 +5,19 @@ pusch,bench_da_sweep_end_ns,125964
 pusch,bench_da_sweep_start_ns,118575
 pusch,bench_pass_cycles,14309
 pusch,bench_status_latency_cycles,40078
-pusch,cell_area_um2,1.38619e+06
+pusch,cell_area_um2,1.40629e+06
 pusch,core_area_um2,4.41241e+06
 pusch,die_area_um2,4.5488e+06
-pusch,excepted_endpoints,2626
+pusch,excepted_endpoints,2624
 pusch,exceptions,14
-pusch,hold_slack_ns,0.092597
+pusch,hold_slack_ns,0.096818
 pusch,max_delays_ns,48.138
 pusch,period_ns,8.138
-pusch,power_mw,98.4464
-pusch,setup_slack_ns,0.240989
+pusch,power_mw,98.4547
+pusch,setup_slack_ns,0.214748
 pusch,synth_cells,130071
-pusch,timed_endpoints,44958
-pusch,wire_length_um,4.80206e+06
+pusch,timed_endpoints,44957
+pusch,wire_length_um,4.82143e+06
 pusch_eco,bench_capped_status_latency_cycles,12004
 pusch_eco,bench_da_pass_end_ns,235021
 pusch_eco,bench_da_pass_start_ns,118575

@@ -8,9 +8,9 @@ decoder. When the CRC fails it re-encodes the decoded block and estimates
 again from it, for up to three passes. It holds twelve SRAM macros and two
 element lanes.
 
-![Placed cells by unit (release 1.2, run R9)](runs/pusch_units.png)
+![Placed cells by unit (run R10)](runs/pusch_units.png)
 
-The picture shows run R9's layout with the standard cells coloured by unit
+The picture shows run R10's layout with the standard cells coloured by unit
 and the macros labelled (`scripts/unit_picture.py`): the sample and
 reference memories along the north edge, sample and LLR memories along the
 south edge, and the decoder's four memories as an island in the east half.
@@ -40,14 +40,14 @@ checks each filled GDS with the kit's antenna deck in a stricter form,
 which counts a diode or a driver only from the metal layer that joins it
 (plan 10.5.3). The flow's `check_antennas` and sign-off's `antenna` check
 judge an SRAM pin by its LEF and do not see the SRAM's own wiring. Run R10
-(`runs/r10.rst`) is the first layout of that change. Its frozen design's sign-off (7 threads, still running at this
-commit) had passed 26 checks, drc and mutants not yet reported, among them
-slack (setup +0.215 ns at the slow corner, hold +0.097 ns at the fast
-corner), electrical, antenna, routing, LVS, IR drop and the gate
-simulations. The strict antenna check on its filled GDS finds no SRAM pin
-and no gate that an SRAM drives over the limit, but two nets of standard
-cells, at ratios of 216.8 and 200.8 against 200 (a listed miss). The
-pass-cap ECO of R10 was being built, and its sign-off and the views had
+(`runs/r10.rst`) is the first layout of that change. Its frozen design ends in SIGNOFF OPEN with
+`drc` open on TM2.c alone and 28 checks passed, among them slack (setup
++0.215 ns at the slow corner, hold +0.097 ns at the fast corner; +0.146 and
++0.097 ns with the fill), electrical, antenna, routing, LVS, IR drop and
+the gate simulations. The strict antenna check on its filled GDS finds no
+SRAM pin and no gate that an SRAM drives over the limit, but two nets of
+standard cells, at ratios of 216.8 and 200.8 against 200 (a listed miss).
+The pass-cap ECO of R10 has been built, but its sign-off and the views have
 not run. R10 is not a release, and the table below gives release 1.2's figures.
 
 **The block is not signed off.** Both databases end in SIGNOFF OPEN with
