@@ -207,14 +207,16 @@ metal that reaches the buffer joins neither the diode nor the driver
 below Metal3. The second net was also over the limit on the first repair
 stage's layout (section 3). Both pass the flow's ``check_antennas`` and
 sign-off's ``antenna`` check. They stay a miss of the check, listed in
-``signoff/pending``.
+``signoff/pending``. The ECO's filled GDS, checked after the ECO build
+(06:09 to 06:46 UTC, 2 threads), shows the same 20 markers on the same two
+nets.
 
 7. Open
 =======
 
-- The ECO of R10 was built beside the frozen sign-off, but its sign-off,
-  its strict antenna check and the views had not finished when this record
-  was written.
+- The ECO of R10 was built beside the frozen sign-off and its GDS checked
+  by the strict antenna check, but its sign-off and the views had not
+  finished when this record was written.
 - The two nets of section 6 need a diode at their gates. A repair from the
   strict check's own markers, which ``repair_antennas`` cannot give, has
   not been written.
