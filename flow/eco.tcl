@@ -50,6 +50,23 @@ proc record_state {} {
 
 record_state
 
+# The clock tree's cells keep their places through every legalization below
+# (flow/clock_hold.tcl), apart from cells that a repair added or resized.
+source flow/clock_hold.tcl
+
+proc hold_clock_tree {} {
+  set held {}
+  foreach inst [pusch::hold_clock_cells] {
+    set name [$inst getName]
+    if {[dict exists $::before_insts $name] && [dict get $::before_insts $name] eq [inst_state $inst]} {
+      lappend held $inst
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $held
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -114,7 +131,9 @@ set held [pusch::hold_diode_nets 8]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 pusch::release_diode_nets $held
+set held [hold_clock_tree]
 detailed_placement
+pusch::release_clock_cells $held
 check_placement -verbose
 
 # A repair that put an SRAM pin on a new net takes its diode along, and a
@@ -157,7 +176,9 @@ puts "ECO: [remove_wires $misread] wires that the router would misread removed"
 global_route -end_incremental
 
 # Diodes join nets that may still hold their wires.
+set held [hold_clock_tree]
 repair_antennas -iterations 5 -ratio_margin 20
+pusch::release_clock_cells $held
 check_placement -verbose
 set touched [touched_nets]
 puts "ECO: [llength $touched] nets touched with diodes, [remove_wires $touched] more wires removed"
@@ -191,7 +212,9 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   global_route -start_incremental
   puts "ECO: [buffer_electrical $misses] buffers inserted"
+  set held [hold_clock_tree]
   detailed_placement
+  pusch::release_clock_cells $held
   check_placement -verbose
   pusch::follow_pins
   pusch::macro_diodes SRAM_DIODE
@@ -205,11 +228,35 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 file delete $::env(RESULTS_DIR)/5_4_eco_electrical.odb
 
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# The stream's cumulative ratios stand slightly above the router's own
+# (200.8 against 199.9 on one gate of run R10), so every gate within 10% of
+# a limit gets a diode here. A round ends the loop when it adds none.
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[pusch::is_diode $inst]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
-  repair_antennas
-  detailed_placement
-  puts "ECO: antenna round $round, [remove_wires [touched_nets]] wires removed"
+  set diodes [diode_count]
+  set held [hold_clock_tree]
+  repair_antennas -ratio_margin 10
+  set added [expr {[diode_count] - $diodes}]
+  if {$added > 0} {
+    detailed_placement
+  }
+  pusch::release_clock_cells $held
+  if {$added == 0} {
+    filler_placement -prefix FILLER_ $decap
+    global_connect
+    break
+  }
+  puts "ECO: antenna round $round, $added diodes, [remove_wires [touched_nets]] wires removed"
   filler_placement -prefix FILLER_ $decap
   global_connect
   route_eco {*}$route_args

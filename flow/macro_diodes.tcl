@@ -1,15 +1,15 @@
 # ==============================================================================
 # macro_diodes.tcl
-# Antenna diodes beside the SRAMs' inputs and beside each gate that an SRAM
-# drives
+# Antenna diodes beside the SRAMs' pins and the gates on their nets
 # ==============================================================================
 # The flow's antenna check judges an SRAM pin by the gate and metal areas of
 # its LEF, not by the wiring and gates that the SRAM's GDS holds behind the
 # pin. In the GDS a driver or diode protects a gate only from the metal layer
 # that joins it. So every SRAM input gets a diode of its own next to the
-# pin, just outside the halo, and so does every input pin of a standard cell
-# on a net that an SRAM output drives, whose driver joins only at the SRAM's
-# pin.
+# pin, just outside the halo, and so does every standard-cell input on an
+# SRAM's net. On an output's net the driver joins only at the SRAM's pin, and
+# on an input's net the SRAM's own wire adds to the gate's metal wherever the
+# SRAM's diode joins through a higher layer.
 #
 # pusch::macro_diodes adds the diodes that are missing and places them on
 # the nearest free sites, moving other cells as little as it can. A diode
@@ -18,6 +18,7 @@
 # procedure may run again after a repair has split or rebuffered nets, and
 # then only fills the gaps.
 source flow/setup.tcl
+source flow/clock_hold.tcl
 
 namespace eval pusch {
     variable diode_master sg13g2_antennanp
@@ -42,29 +43,31 @@ proc pusch::pin_key {iterm} {
 }
 
 # Targets: {kind iterm net x y}, kind "macro" for an SRAM input and "gate"
-# for a standard-cell input driven by an SRAM output.
+# for a standard-cell input on a net of an SRAM's pin.
 proc pusch::diode_targets {} {
     set targets {}
+    set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
-            switch [$iterm getIoType] {
-                INPUT {
-                    lappend targets [list macro $iterm $net {*}[iterm_point $iterm]]
-                }
-                OUTPUT {
-                    foreach sink [$net getITerms] {
-                        set sink_inst [$sink getInst]
-                        if {[[$sink_inst getMaster] isBlock] || [is_diode $sink_inst]} continue
-                        if {[$sink getIoType] ne "INPUT"} continue
-                        if {[$sink getSigType] in {POWER GROUND}} continue
-                        lappend targets [list gate $sink $net {*}[iterm_point $sink]]
-                    }
-                }
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend targets [list macro $iterm $net {*}[iterm_point $iterm]]
             }
+            dict set nets [$net getName] $net
+        }
+    }
+
+    # A net that reaches two SRAM pins is visited once
+    dict for {name net} $nets {
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {[[$sink_inst getMaster] isBlock] || [is_diode $sink_inst]} continue
+            if {[$sink getIoType] ne "INPUT"} continue
+            if {[$sink getSigType] in {POWER GROUND}} continue
+            lappend targets [list gate $sink $net {*}[iterm_point $sink]]
         }
     }
     return $targets
@@ -153,7 +156,7 @@ proc pusch::macro_diodes {prefix} {
             lappend missing $target
         }
     }
-    puts "Diodes: [dict get $kinds macro] SRAM inputs and [dict get $kinds gate] gates driven by SRAMs, [llength $missing] without a diode in reach"
+    puts "Diodes: [dict get $kinds macro] SRAM inputs and [dict get $kinds gate] gates on SRAM nets, [llength $missing] without a diode in reach"
     if {$missing eq {}} {
         return 0
     }
@@ -162,6 +165,7 @@ proc pusch::macro_diodes {prefix} {
     while {[$block findInst "${prefix}_$index"] ne "NULL"} {
         incr index
     }
+    set held [hold_clock_cells]
     set added {}
     foreach target $missing {
         lassign $target kind iterm net x y
@@ -178,11 +182,11 @@ proc pusch::macro_diodes {prefix} {
     }
     global_connect
     detailed_placement -incremental
+    release_clock_cells $held
     check_placement -verbose
 
-    # Legalization moved two of 3,040 diodes 15.5 and 16.3 um from their
-    # gates on run R9's placement. A diode beyond its reach is reported, and
-    # one beyond twice its reach stops the flow.
+    # A diode beyond its reach is reported, and one beyond twice its reach
+    # stops the flow.
     set far 0
     set lost 0
     foreach target $missing diode $added {
