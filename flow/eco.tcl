@@ -229,8 +229,10 @@ for {set round 1} {$round <= 2} {incr round} {
 file delete $::env(RESULTS_DIR)/5_4_eco_electrical.odb
 
 # The stream's cumulative ratios stand slightly above the router's own
-# (200.8 against 199.9 on one gate of run R10), so every gate within 10% of
-# a limit gets a diode here. A round ends the loop when it adds none.
+# (200.8 against 199.9 on one gate of run R10), and repair_antennas takes no
+# margin on a routed database. So the last rounds repair against cumulative
+# limits 10% below the technology's, which are put back before any check.
+# A round ends the loop when it adds no diode.
 proc diode_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -241,11 +243,28 @@ proc diode_count {} {
   return $count
 }
 
+proc repair_antennas_with_margin {margin} {
+  set limits {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set rule [$layer getDefaultAntennaRule]
+    if {[$layer getType] ne "ROUTING" || $rule eq "NULL"} continue
+    lappend limits $rule [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * (1.0 - $margin)}]
+  }
+  set failed [catch {repair_antennas} message]
+  foreach {rule limit} $limits {
+    $rule setCAR $limit
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   set diodes [diode_count]
   set held [hold_clock_tree]
-  repair_antennas -ratio_margin 10
+  repair_antennas_with_margin 0.10
   set added [expr {[diode_count] - $diodes}]
   if {$added > 0} {
     detailed_placement
