@@ -810,8 +810,39 @@ level below it, where its branches route around the decoder's macro island
 taps the groups take 0.66 to 0.78 ns, except the 261 registers of
 ``decoder_gate.gate`` at 0.84 to 0.86 ns, which are the latest of the
 design. A trunk matched to the detours, with its east nodes and branches
-placed clear of the island or delay added on the west branches after
-routing, is left for a further attempt.
+placed clear of the island, is left for a further attempt. After routing,
+the sizing step below makes up for part of them.
+
+From the tree step on, the tree's cells keep their places. Each
+legalization after it, for the SRAM diodes before global routing, in
+``repair_antennas`` on the global routes and in the repair stage's
+placements, sees every placed cell on a clock net as ``LOCKED``
+(``flow/clock_hold.tcl``). The tree's wires are routed with every other
+net, so its arrivals still move with the routing of the whole block.
+
+The repair stage then sizes the tree below the trunk on the routed
+database's extracted parasitics, ahead of its timing repair
+(``flow/clock_balance.tcl``). Each step takes the latest register of
+``clk`` and tries ``sg13g2_buf_2`` to ``sg13g2_buf_16`` for every buffer
+on its path up to and including its tap buffer. The size that most lowers
+that register's arrival is kept, provided that no register under the tap
+becomes later than the tap's latest or earlier than the clock's earliest.
+The earliest register is then raised in the same way. No size may take a
+clock pin beside the cell past 0.15 ns of slew at the slow corner, or past
+the slew that it had. Smaller tap buffers in the west half make up for the
+east half's detours, and smaller first buffers shorten the decoder's
+latest branches. On run R11's routed database the step resized 25 buffers.
+The following table gives ``scripts/clock_report.py`` on that database's
+extraction before and after the sizing, with the wires unchanged. The
+figures after the repair stage's rerouting are given in ``runs/r11.rst``.
+
+=============================== ========= ========= =========
+Figure                          Target    Routed    Sized
+=============================== ========= ========= =========
+Register skew, slow             0.35 ns   0.488 ns  0.354 ns
+Register skew, fast             0.20 ns   0.252 ns  0.216 ns
+Latest register, slow           2.20 ns   2.491 ns  2.462 ns
+=============================== ========= ========= =========
 
 10.4.6 Targets
 ~~~~~~~~~~~~~~
@@ -979,18 +1010,26 @@ metal that joins it. The design therefore takes two measures.
 
 - Every SRAM input gets an ``sg13g2_antennanp`` of its own on the first row
   past the halo in front of the pin, and so does every standard-cell input
-  that an SRAM output drives, since that net's driver joins only at the
-  SRAM's pin (``flow/macro_diodes.tcl``). They are placed before global
-  routing by ``detailed_placement -incremental``. Each diode names its pin
-  in a database property. After the timing repair on extracted parasitics,
-  and after each round of electrical buffering, a diode moves onto its
-  pin's net where a new buffer put the pin on a new net, and a pin left
-  without one gets a new diode (``flow/diode_moves.tcl``). The resizer
-  counts a diode toward its driver's fanout limit of eight, which sign-off
-  applies without diodes, so the nets that only their diodes take over the
-  limit are kept from ``repair_design``. Other nets are repaired by
-  ``repair_antennas`` with a margin of 20% after global routing, and again
-  after each reroute of the repair stage.
+  on the net of an SRAM pin (``flow/macro_diodes.tcl``). On an SRAM
+  output's net the driver joins only at the SRAM's pin. On an SRAM input's
+  net the SRAM's own wire adds to the metal of every other gate on the net
+  wherever the SRAM's diode joins through a higher layer. The diodes are
+  placed before global routing by ``detailed_placement -incremental``. Each
+  diode names its pin in a database property. After the timing repair on
+  extracted parasitics, and after each round of electrical buffering, a
+  diode moves onto its pin's net where a new buffer put the pin on a new
+  net, and a pin left without one gets a new diode
+  (``flow/diode_moves.tcl``). The resizer counts a diode toward its
+  driver's fanout limit of eight, which sign-off applies without diodes, so
+  the nets that only their diodes take over the limit are kept from
+  ``repair_design``.
+- Other nets are repaired by ``repair_antennas`` with a margin of 20% after
+  global routing, and again after each reroute of the repair stage. On a
+  routed database ``repair_antennas`` takes no margin, and the stream's
+  cumulative ratios stand up to about 0.5% above the router's own (200.8
+  against 199.9 on one gate of run R10). The last rounds of the repair
+  stage therefore lower each routing layer's cumulative limit by 10% for
+  the repair alone and restore it before any check.
 - ``scripts/antenna_strict.py`` runs the kit's antenna deck on each final
   GDS in a stricter form. It judges every net by the limit without a diode,
   and it counts a layer only while no diode larger than 0.16 um2 is joined
