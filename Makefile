@@ -232,7 +232,7 @@ port-reset-sim:
 # Every part runs even after one fails, so that a landing sees all its faults.
 ci:
 	status=0; \
-	$(PYTHON) -m pytest -q model/tests || status=1; \
+	$(PYTHON) -m pytest -q model/tests scripts/tests || status=1; \
 	signoff run signoff/pusch.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory random-start || status=1; \
 	$(MAKE) --no-print-directory port-reset-sim || status=1; \
