@@ -47,11 +47,12 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl 
 DETAIL_INPUTS    = $(STAMPS)/place.done
 CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_fanout.tcl \
                    flow/rebuffer_chains.tcl $(SDC_FILES)
-GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl flow/rebuffer_chains.tcl
+GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl flow/rebuffer_chains.tcl \
+                    flow/clock_balance.tcl flow/clock_hold.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl \
                    flow/route_diodes.tcl flow/macro_diodes.tcl flow/clock_hold.tcl flow/setup.tcl
 ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl flow/rebuffer_chains.tcl \
-                   flow/macro_diodes.tcl flow/diode_moves.tcl flow/clock_hold.tcl flow/clock_balance.tcl
+                   flow/macro_diodes.tcl flow/diode_moves.tcl flow/clock_hold.tcl
 FINAL_INPUTS     = $(STAMPS)/eco.done flow/names.tcl
 FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py scripts/keep_away.py \
                    constraints/func.sdc constraints/shift.sdc $(SDC_FILES)

@@ -810,8 +810,8 @@ level below it, where its branches route around the decoder's macro island
 taps the groups take 0.66 to 0.78 ns, except the 261 registers of
 ``decoder_gate.gate`` at 0.84 to 0.86 ns, which are the latest of the
 design. A trunk matched to the detours, with its east nodes and branches
-placed clear of the island, is left for a further attempt. After routing,
-the sizing step below makes up for part of them.
+placed clear of the island, is left for a further attempt. The sizing step
+below makes up for part of them on the global routes.
 
 From the tree step on, the tree's cells keep their places. Each
 legalization after it, for the SRAM diodes before global routing, in
@@ -820,29 +820,19 @@ placements, sees every placed cell on a clock net as ``LOCKED``
 (``flow/clock_hold.tcl``). The tree's wires are routed with every other
 net, so its arrivals still move with the routing of the whole block.
 
-The repair stage then sizes the tree below the trunk on the routed
-database's extracted parasitics, ahead of its timing repair
-(``flow/clock_balance.tcl``). Each step takes the latest register of
+The repair on global-route parasitics (``flow/grt_repair.tcl``) then sizes
+the tree below the trunk, ahead of its timing repair
+(``flow/clock_balance.tcl``). The global routes hold the trunk's detours,
+which placement estimates miss. Each step takes the latest register of
 ``clk`` and tries ``sg13g2_buf_2`` to ``sg13g2_buf_16`` for every buffer
 on its path up to and including its tap buffer. The size that most lowers
 that register's arrival is kept, provided that no register under the tap
 becomes later than the tap's latest or earlier than the clock's earliest.
 The earliest register is then raised in the same way. No size may take a
 clock pin beside the cell past 0.15 ns of slew at the slow corner, or past
-the slew that it had. Smaller tap buffers in the west half make up for the
-east half's detours, and smaller first buffers shorten the decoder's
-latest branches. On run R11's routed database the step resized 25 buffers.
-The following table gives ``scripts/clock_report.py`` on that database's
-extraction before and after the sizing, with the wires unchanged. The
-figures after the repair stage's rerouting are given in ``runs/r11.rst``.
-
-=============================== ========= ========= =========
-Figure                          Target    Routed    Sized
-=============================== ========= ========= =========
-Register skew, slow             0.35 ns   0.488 ns  0.354 ns
-Register skew, fast             0.20 ns   0.252 ns  0.216 ns
-Latest register, slow           2.20 ns   2.491 ns  2.462 ns
-=============================== ========= ========= =========
+the slew that it had. Smaller first buffers shorten the decoder's and
+re-encoder's late branches, and smaller tap buffers delay the earliest
+taps. The routed figures are given in ``runs/r11.rst``.
 
 10.4.6 Targets
 ~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
 # ==============================================================================
 # clock_balance.tcl
-# Local clock tree buffers sized on extracted wires
+# Clock tree buffers below the trunk sized on routed wires
 # ==============================================================================
 # The tree is balanced on placement estimates, but the routed wires detour
 # around the macros, so some taps' registers arrive later than the estimate
-# gave. With the routed database's parasitics loaded, the buffers from each
+# gave. With parasitics of the routes loaded, the buffers from each
 # tap buffer down to the registers are sized one at a time. Each step takes
 # the latest register, tries every buffer size on its path up to and
 # including its tap buffer, and keeps the size that most lowers its arrival

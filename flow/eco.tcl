@@ -78,10 +78,6 @@ global_route -start_incremental
 source flow/clock_fanout.tcl
 pusch::split_clock_fanout 8 eco_clock_split
 
-# Local clock trees sized on the extracted wires
-source flow/clock_balance.tcl
-pusch::balance_clock clk 200
-
 # Repair moves estimate a changed net from the global route, which on a
 # routed database can fail for a net (RSZ-0074 on _069533_, trial T2). Such a
 # net and its cells are kept from repair, and the repair is run again, at

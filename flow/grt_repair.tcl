@@ -28,6 +28,25 @@ estimate_parasitics -global_routing
 report_state "global route"
 
 # ------------------------------------------------------------------------------
+# Clock tree below the trunk
+# ------------------------------------------------------------------------------
+# The global routes hold the detours of the trunk and tap nets, which
+# placement estimates miss. The sizes are set here rather than after
+# routing, since an incremental route of resized clock buffers on the routed
+# database refused pins (DRT-1231) and its route of every net from the
+# guides did not converge.
+set block [ord::get_db_block]
+set clock_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set clock_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+source flow/clock_balance.tcl
+source flow/clock_hold.tcl
+pusch::balance_clock clk 200
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
 # Slew, capacitance and timing
 # ------------------------------------------------------------------------------
 # The fitted wire RC reads about 0.25 ns pessimistic on average at global
@@ -45,7 +64,19 @@ if {[pusch::remove_rebuffer_chains 3]} {
 repair_timing -hold -hold_margin 0.10 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
                               -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The tree keeps its places, but for the cells resized above.
+set held {}
+foreach inst [pusch::hold_clock_cells] {
+  set name [$inst getName]
+  if {[dict exists $clock_masters $name] && [dict get $clock_masters $name] eq [[$inst getMaster] getName]} {
+    lappend held $inst
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+pusch::release_clock_cells $held
 check_placement -verbose
 
 estimate_parasitics -placement
