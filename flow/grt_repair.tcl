@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
 source flow/clock_balance.tcl
 source flow/clock_hold.tcl
 pusch::balance_clock clk 200
+
+# The resized cells' pins moved under their global routes.
+global_route
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
