@@ -47,8 +47,10 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done flow/place.mk flow/global_place.tcl 
 DETAIL_INPUTS    = $(STAMPS)/place.done
 CTS_INPUTS       = $(STAMPS)/detail.done flow/clock.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_fanout.tcl \
                    flow/rebuffer_chains.tcl $(SDC_FILES)
-GRT_REPAIR_INPUTS = $(STAMPS)/cts.done flow/grt_repair.tcl flow/fastroute.tcl flow/rebuffer_chains.tcl \
-                    flow/clock_balance.tcl flow/clock_hold.tcl
+CLOCK_SIZE_INPUTS = $(STAMPS)/cts.done flow/clock_size.tcl flow/clock_balance.tcl flow/clock_hold.tcl \
+                    flow/fastroute.tcl
+GRT_REPAIR_INPUTS = $(STAMPS)/clock_size.done flow/grt_repair.tcl flow/fastroute.tcl flow/rebuffer_chains.tcl \
+                    flow/clock_hold.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt_repair.done flow/route.mk flow/antennas.tcl flow/decap.tcl \
                    flow/route_diodes.tcl flow/macro_diodes.tcl flow/clock_hold.tcl flow/setup.tcl
 ECO_INPUTS       = $(STAMPS)/route.done flow/eco.tcl flow/route_lib.tcl flow/clock_fanout.tcl flow/rebuffer_chains.tcl \
@@ -60,11 +62,12 @@ FILL_INPUTS      = $(STAMPS)/final.done scripts/metal_fill.py scripts/keep_away.
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan place cts grt-repair route eco final fill
+.PHONY: FORCE synth floorplan place cts clock-size grt-repair route eco final fill
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+clock-size: $(STAMPS)/clock_size.done
 grt-repair: $(STAMPS)/grt_repair.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
@@ -99,6 +102,8 @@ $(eval $(call stage,detail,DETAIL,$(RESULTS)/3_place.odb,\
     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,CTS,$(RESULTS)/4_cts.odb,\
     do-4_1_cts do-4_cts))
+$(eval $(call stage,clock_size,CLOCK_SIZE,$(RESULTS)/4_1_clock_size.odb,\
+    run RUN_SCRIPT=flow/clock_size.tcl RUN_LOG_NAME_STEM=4_1_clock_size))
 # The repair on global-route parasitics writes the repaired placement back as
 # 4_cts.odb, which the route stage routes afresh.
 $(eval $(call stage,grt_repair,GRT_REPAIR,$(RESULTS)/4_2_grt_repair.odb,\

@@ -8,7 +8,7 @@
 # and the route stage routes it afresh: the router's pin access crashed on
 # the incremental route after such a repair (signal 11 in genInstRowPattern).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design 4_1_clock_size.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -27,27 +27,11 @@ proc report_state {title} {
 estimate_parasitics -global_routing
 report_state "global route"
 
-# ------------------------------------------------------------------------------
-# Clock tree below the trunk
-# ------------------------------------------------------------------------------
-# The global routes hold the detours of the trunk and tap nets, which
-# placement estimates miss. The sizes are set here rather than after
-# routing, since an incremental route of resized clock buffers on the routed
-# database refused pins (DRT-1231) and its route of every net from the
-# guides did not converge.
 set block [ord::get_db_block]
 set clock_masters [dict create]
 foreach inst [$block getInsts] {
   dict set clock_masters [$inst getName] [[$inst getMaster] getName]
 }
-
-source flow/clock_balance.tcl
-source flow/clock_hold.tcl
-pusch::balance_clock clk 200
-
-# The resized cells' pins moved under their global routes.
-global_route
-estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
 # Slew, capacitance and timing
@@ -68,7 +52,8 @@ repair_timing -hold -hold_margin 0.10 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
                               -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# The tree keeps its places, but for the cells resized above.
+# The tree keeps its places, but for cells that the repair resized.
+source flow/clock_hold.tcl
 set held {}
 foreach inst [pusch::hold_clock_cells] {
   set name [$inst getName]
