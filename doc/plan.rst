@@ -820,11 +820,11 @@ placements, sees every placed cell on a clock net as ``LOCKED``
 (``flow/clock_hold.tcl``). The tree's wires are routed with every other
 net, so its arrivals still move with the routing of the whole block.
 
-The repair on global-route parasitics (``flow/grt_repair.tcl``) then sizes
-the tree below the trunk, ahead of its timing repair
-(``flow/clock_balance.tcl``). The global routes hold the trunk's detours,
+A step between the tree and the repair on global-route parasitics
+(``flow/clock_size.tcl``) then sizes the tree below the trunk on the global
+routes (``flow/clock_balance.tcl``). The global routes hold the trunk's detours,
 which placement estimates miss. Each step takes the latest register of
-``clk`` and tries ``sg13g2_buf_2`` to ``sg13g2_buf_16`` for every buffer
+``clk`` and tries ``sg13g2_buf_4`` to ``sg13g2_buf_16`` for every buffer
 on its path up to and including its tap buffer. The size that most lowers
 that register's arrival is kept, provided that no register under the tap
 becomes later than the tap's latest or earlier than the clock's earliest.

@@ -92,7 +92,9 @@ proc pusch::extreme_sink {pins late} {
 # move made, or an empty list.
 proc pusch::balance_step {late pins tap_of tap_pins path_of feed_taps low high} {
   set db [ord::get_db]
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  # An sg13g2_buf_2 on a tap net read well on the global routes but came out
+  # up to 0.3 ns late once routed, so the smallest size is sg13g2_buf_4.
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set max_slew 0.15
   lassign [pusch::extreme_sink $pins $late] pin start
   set name [get_full_name $pin]
