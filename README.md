@@ -212,7 +212,7 @@ and pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | Model tests, the clock report's judgement on small record files (`scripts/tests`), sign-off lock to mutants, the bench from random power-up states, the timed simulation of the register port's resets, the strict antenna check's self-test, flow through global placement, early sign-off, floorplan check (the test command; `.ci/run` calls it) |
-| `make place`, `make cts`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
+| `make place`, `make cts`, `make clock-size`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
 | `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), the strict antenna check runs on both GDS, and the ECO is then signed off with its own checks (`eco-sign`); then the hand-off views |
 | `make scan-sim`, `make reset-sim`, `make clock-report`, `make antenna-strict` | One own check at a time |
 | `make antenna-selftest` | The strict antenna check on three small layouts, one of which must pass and two fail (`scripts/antenna_strict.py --selftest`) |
