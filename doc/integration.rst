@@ -28,11 +28,10 @@ the same figures within 0.02 ns, except hold at the fast corner (+0.093 ns
 against +0.098 ns).
 
 Run R9 rebuilt every database of run R8 byte for byte, so figures of R8's
-records hold for R9 as well. The later layout of run R10 (``runs/r10.rst``),
-which adds an antenna diode beside every SRAM input and every gate that an
-SRAM drives, is not described here, because it has not been signed off
-whole and is not a release. Every open item stands in ``signoff/pending``,
-and section 1.4 lists those that reach the chip.
+records hold for R9 as well. Later layouts, which add antenna diodes at the
+SRAMs and hold and size the clock tree, are not releases and are not
+described here. Every open item stands in ``signoff/pending``, and section
+1.4 lists those that reach the chip.
 
 1.1 Outline
 -----------
@@ -125,6 +124,10 @@ Clock skew          0.455 ns (slow) against 0.35 ns, and      None outside the b
                     0.240 ns (fast) against 0.20 ns           registers stay within 0.192 ns of
                                                               the mean (section 5)
 TopMetal2 density   TM2.c, no TopMetal2 in the block          Met by the chip (section 3.4)
+Antenna ratio       net31507, to the ``A_BIST_ADDR[6]`` pin   A gate oxide of
+                    of ``reencoder.reference1.macro``, at     ``reference1.macro`` at risk of
+                    224 on Metal4 against 200, counted with   plasma damage during the chip's
+                    the SRAM's own metal and gates            manufacture
 =================== ========================================= ==================================
 
 Sign-off times the database, which holds no metal fill, and the fill is
@@ -135,8 +138,10 @@ scan inputs meet hold (section 7). With the fill of the GDS taken as
 grounded (``scripts/fill_timing.py``, an upper bound), setup at the slow
 corner is +0.216 ns and hold at the fast corner +0.100 ns, on both
 databases. No pin is over its slew, capacitance or fanout limit at any
-corner. No net of the ECO database breaks an antenna rule (section 9), and
-TM2.c is the only DRC marker of either filled GDS.
+corner. Sign-off's antenna check, which reads each SRAM pin from its LEF,
+finds no net over its ratio, but the project's strict check of the filled
+GDS, which counts the SRAMs' own metal and gates, finds the net of the
+table above. TM2.c is the only DRC marker of either filled GDS.
 
 2. Placement
 ============
