@@ -225,6 +225,19 @@ clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --sdc $(RESULTS)/4_cts.sdc \
 	    $(CLOCK_LIMITS) --out build/clock_report/cts
 
+# Arrivals along the trunk and below each tap of the final database, on the
+# slow corner of sign-off's extraction (a reading, not a check)
+SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: clock-trunk
+clock-trunk: $(STAMPS)/final.done
+	mkdir -p build/clock_trunk
+	CLOCK_REPORT_ODB=$(RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(RESULTS)/6_final.sdc \
+	CLOCK_REPORT_SPEF=build/signoff/pusch/parasitics/slow_1p08V_125C.spef \
+	CLOCK_REPORT_STDCELL_LIB=$(SLOW_LIB) CLOCK_REPORT_SRAM_LIBS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
+	CLOCK_REPORT_SRAM_CORNER=slow_1p08V_125C CLOCK_TRUNK_OUT=build/clock_trunk/slow.tsv \
+	openroad -exit -no_init -threads 1 scripts/clock_trunk.tcl > build/clock_trunk/slow.log 2>&1
+	grep -qx end build/clock_trunk/slow.tsv
+
 # The bench from random power-up states, with the design's assertions on
 .PHONY: random-start
 random-start:

@@ -50,17 +50,21 @@ and 10.5.3): a diode at every SRAM input and at every gate on a net that
 reaches one, a clock tree held in place through every legalization after
 it, sizing of the tree's buffers on the global routes, and antenna repair
 against limits 10% below the technology's. Run R11 (`runs/r11.rst`) is
-their layout, and it has not finished. It reached the filled GDS of the
-frozen design, whose repair stage ends with +0.48 ns of setup and +0.10 ns
-of hold slack on its own extraction. On sign-off's extraction the clock
-report gives register skew 0.457 ns (slow) and 0.233 ns (fast) and
-insertion delay 2.489 ns at the slow corner. Both skews are within the
-figures listed for the tree before the antenna work (0.481 and 0.235 ns,
-run R7), and the insertion delay is 20 ps past its listed 2.469 ns. The strict antenna check of its filled GDS had not finished when this
-was written. The frozen design's
-sign-off, the pass-cap ECO, its sign-off and the hand-off views of R11 have
-not run. Release 1.2 stays the delivered layout, and the table below gives
-its figures.
+their layout, and it has not finished. The strict antenna check of its
+frozen design's filled GDS finds one net over 200, net10231 at the D input
+of `registers.status_copy[18]`, at 208.3 from Metal2 up, and sign-off's
+`antenna` check fails the same gate at 207.35. The repair stage's antenna
+rounds leave that gate over its ratio, and two more rounds of the same
+repair (`flow/eco_antenna.tcl`, a trial outside the flow) each added a
+diode to the net and left the gate at 207.35. The checks of sign-off
+that need no GDS otherwise pass on R11, with setup slack of +0.476 ns and
+hold slack of +0.099 ns. On sign-off's extraction its clock report gives
+register skew 0.457 ns (slow) and 0.233 ns (fast), both within the figures
+listed for the tree before the antenna work (0.481 and 0.235 ns, run R7),
+and insertion delay 2.489 ns at the slow corner, 20 ps past its listed
+2.469 ns. The frozen design's DRC, LVS and gate simulation, the pass-cap
+ECO, its sign-off and the hand-off views have not run on R11. Release 1.2
+stays the delivered layout, and the table below gives its figures.
 
 The RTL was frozen at commit 7316bdc. Three changes followed, each with a
 report's or a test's reason (plan 10.6): 399 registers that hold a
@@ -146,6 +150,7 @@ and pytest.
 | `make place`, `make cts`, `make clock-size`, `make grt-repair`, `make route`, `make eco`, `make final`, `make fill` | Flow stages, each redone when its inputs' content changes |
 | `make signoff` | Sign-off of the frozen design with the whole-pass power run and the project's own checks (floorplan, scan shift, reset, clock report, current density, timing with the fill) and the layout pictures; beside it the pass-cap ECO is built (`eco-build`: patched tree, netlist, ECO database), the strict antenna check runs on both GDS, and the ECO is then signed off with its own checks (`eco-sign`); then the hand-off views |
 | `make scan-sim`, `make reset-sim`, `make clock-report`, `make antenna-strict` | One own check at a time |
+| `make clock-trunk` | Arrivals along the clock trunk, at each tap and at the latest registers with the cells above them, at the slow corner of sign-off's extraction of the final database, once sign-off has run (`scripts/clock_trunk.tcl`); a reading, not a check |
 | `make antenna-selftest` | The strict antenna check on three small layouts, one of which must pass and two fail (`scripts/antenna_strict.py --selftest`) |
 | `make random-start` | The bench's early and workload runs from eight random power-up states each, with the design's assertions on (`scripts/random_start_bench.py`) |
 | `make port-reset-sim` | Timed gate simulation of the register port, its register file and the reset synchronizers, with each reset landing at 48 points of a clock cycle (`scripts/port_reset_sim.py`) |
