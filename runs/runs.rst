@@ -44,8 +44,8 @@ R9   as R8, whole ``make signoff``,    GDS, ECO, views  +0.241    0         +0.0
      release 1.2
 R10  as R9, diodes at the SRAMs,       GDS              +0.215    0         +0.097 0          0     2970 x 1486, 1.41 mm2
      strict antenna check
-R11  as R10, diodes on SRAM nets,      GDS, no sign-off +0.48     0         +0.10  0          0     2970 x 1486, --
-     tree held and sized
+R11  as R10, diodes on SRAM nets,      GDS, sign-off in +0.476    0         +0.099 0          0     2970 x 1486, 1.41 mm2
+     tree held and sized               part
 ==== ================================= ================ ========= ========= ====== ========== ===== =====================
 
 P1 used the flow's own global placement report; P2 to P6 used the
@@ -60,9 +60,9 @@ layout of the reset and arbitration change of plan 10.6, ``r9.rst``
 run R9, the run of release 1.2, which reproduced R8's databases, and
 ``r10.rst`` run R10, the first layout with diodes at the SRAMs, and
 ``r11.rst`` run R11, the first with the clock tree held and sized. R11's
-slack is the repair stage's own extraction, since its sign-off has not
-run. T2's slack comes from sign-off's timing
+slack comes from the checks of sign-off that need no GDS (``r11.rst``,
+section 6). T2's slack comes from sign-off's timing
 checks alone, with 38 trunk nets of its clock tree only partly extracted
 (``t2.rst``, section 3). Cell area is the
 standard-cell area after placement (P1 to P6) or after routing, before
-decap and fill (R1 to R10).
+decap and fill (R1 to R11).
